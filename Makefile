@@ -13,7 +13,7 @@ export FLOW_BUILD := $(BUILD)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: synth floorplan place cts route final flow-check early global-place flow-check-global model-test cases cases-check signoff-quick ci signoff FORCE
+.PHONY: synth floorplan place cts global_route route eco final flow-check early global-place flow-check-global model-test cases cases-check signoff-quick ci signoff FORCE
 
 # Content stamps: a stage runs again when the content of its inputs changes,
 # not when a file is only touched. The stamp keeps its date while the sums match.
@@ -63,8 +63,10 @@ common_scripts := flow/common.tcl flow/settings.tcl flow/platform.tcl
 floorplan_inputs := $(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(common_scripts)
 place_inputs := $(BUILD)/floorplan.odb flow/place.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 cts_inputs := $(BUILD)/place.odb flow/cts.tcl flow/scan_stitch.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
-route_inputs := $(BUILD)/cts.odb flow/route.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
-final_inputs := $(BUILD)/route.odb flow/final.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+global_route_inputs := $(BUILD)/cts.odb flow/global_route.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+route_inputs := $(BUILD)/global_route.odb flow/route.tcl flow/timing.tcl $(common_scripts)
+eco_inputs := $(BUILD)/route.odb flow/eco.tcl flow/extract.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+final_inputs := $(BUILD)/eco.odb flow/final.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 
 define openroad_stage
 $(BUILD)/$(1).stamp: $$($(1)_inputs) FORCE
@@ -76,7 +78,7 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 $(1): $(BUILD)/$(1).odb
 endef
 
-$(foreach stage,floorplan place cts route final,$(eval $(call openroad_stage,$(stage))))
+$(foreach stage,floorplan place cts global_route route eco final,$(eval $(call openroad_stage,$(stage))))
 
 # Placement results: layout picture and the project's own floorplan checks
 place: $(REPORTS)/place.png flow-check
@@ -123,7 +125,7 @@ ci:
 
 # Full sign-off from a clean checkout: every stage to GDS, the views, sign-off itself
 # and the project's own checks of what sign-off does not measure
-signoff: handoff flow-check scan-flush
+signoff: handoff flow-check scan-flush scan-flush-bad
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final.def | tee $(REPORTS)/slvt_share_final.txt
 	signoff run signoff/staurolite_tq.toml -j 8
 

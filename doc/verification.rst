@@ -374,10 +374,27 @@ survived: 21, 28 (the same change as 27 below, renumbered by the draw) and 97.
      - No test reaches it. Every write of a split belongs to one region, so the parity is
        the same whichever write loads it.
 
+Scan flush
+----------
+
+``make scan-flush`` runs ``scripts/scan_flush`` on the final netlist, with cell models
+read from the kit's Liberty. Scan enable and test mode are held high, a pseudo-random
+pattern enters each ``scan_in`` bit, and every chain must return it at its ``scan_out``
+after exactly as many shifts as it holds flip-flops, inverted once per flip-flop (the
+kit's scan flip-flop has only an inverting output). The chains together must hold every
+flip-flop of the netlist.
+
+``make scan-flush-bad`` shows that the flush can fail. It ties the scan input of the
+middle scan flip-flop of the netlist low in a copy, and passes only when the flush
+exits with a failing chain. On the clock-tree netlist of run r03 the cut fell on
+``net6762``: chain 2 reported "no delay passes the pattern through", the chains held
+8,098 of 9,441 flip-flops, and the flush ended in FAIL, as it must.
+
 Not covered
 -----------
 
 The bench cannot see inside the design, so transpose ownership is checked only by the
 RTL's own assertion. Clock-domain crossings are simulated without metastability, and
-sub-cycle reset pulses are applied only at the phases listed above. Scan shift is not
-simulated here.
+sub-cycle reset pulses are applied only at the phases listed above. Scan shift is
+simulated only by the flush above, which checks the chains' order and length, not
+capture.

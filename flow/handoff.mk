@@ -2,7 +2,7 @@
 
 HANDOFF := build/handoff
 
-.PHONY: gds scan-flush handoff
+.PHONY: gds scan-flush scan-flush-bad handoff
 
 # Layout
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
@@ -14,6 +14,15 @@ gds: $(BUILD)/final.gds
 scan-flush: $(BUILD)/final.odb scripts/scan_flush
 	@mkdir -p $(REPORTS)
 	$(PYTHON) scripts/scan_flush $(BUILD)/final.v --work $(BUILD)/scan_flush | tee $(REPORTS)/scan_flush.txt
+
+# The flush must fail on a copy of the netlist with one chain cut
+scan-flush-bad: $(BUILD)/final.odb scripts/scan_flush
+	@mkdir -p $(REPORTS)
+	$(PYTHON) scripts/scan_flush $(BUILD)/final.v --work $(BUILD)/scan_flush_bad --break-chain \
+		> $(REPORTS)/scan_flush_bad.txt; status=$$?; cat $(REPORTS)/scan_flush_bad.txt; \
+	if [ $$status -eq 1 ] && grep -q "^chain [0-9]*: FAIL" $(REPORTS)/scan_flush_bad.txt; then \
+		echo "scan-flush-bad: the cut chain fails, as it must"; \
+	else echo "scan-flush-bad: the cut chain was not caught (exit $$status)"; false; fi
 
 # Timing models, one corner a session; the slow session also writes the LEF and the SDC
 handoff_inputs := $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl constraints/func.sdc
