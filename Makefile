@@ -13,7 +13,7 @@ export FLOW_BUILD := $(BUILD)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: synth floorplan place cts global_route route eco final flow-check early global-place flow-check-global model-test cases cases-check signoff-quick ci signoff FORCE
+.PHONY: synth floorplan place cts global_route route eco final flow-check early global-place flow-check-global model-test cases cases-check reset-x reset-x-bad signoff-quick ci signoff FORCE
 
 # Content stamps: a stage runs again when the content of its inputs changes,
 # not when a file is only touched. The stamp keeps its date while the sums match.
@@ -116,6 +116,15 @@ cases:
 cases-check:
 	python3 model/gen_cases.py --check
 
+# Four-state reset check in Icarus, and its failure on a copy without one reset
+reset-x:
+	$(PYTHON) scripts/reset_x_check
+
+reset-x-bad:
+	@$(PYTHON) scripts/reset_x_check --break; status=$$?; \
+	if [ $$status -eq 1 ]; then echo "reset-x-bad: the broken copy fails, as it must"; \
+	else echo "reset-x-bad: the broken copy was not caught (exit $$status)"; false; fi
+
 signoff-quick:
 	signoff run signoff/staurolite_tq.toml --only lock,design,bench --out build/signoff_quick
 
@@ -125,7 +134,7 @@ ci:
 
 # Full sign-off from a clean checkout: every stage to GDS, the views, sign-off itself
 # and the project's own checks of what sign-off does not measure
-signoff: handoff flow-check scan-flush scan-flush-bad
+signoff: handoff flow-check scan-flush scan-flush-bad reset-x reset-x-bad
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final.def | tee $(REPORTS)/slvt_share_final.txt
 	signoff run signoff/staurolite_tq.toml -j 8
 

@@ -390,6 +390,84 @@ exits with a failing chain. On the clock-tree netlist of run r03 the cut fell on
 ``net6762``: chain 2 reported "no delay passes the pattern through", the chains held
 8,098 of 9,441 flip-flops, and the flush ended in FAIL, as it must.
 
+Four-state reset check
+----------------------
+
+In a four-state simulation every register of the RTL starts unknown, and reset alone must
+make the control outputs known. ``scripts/reset_x_check`` shows this in Icarus Verilog 13
+with its own small testbench, ``tb/tb_reset_x.sv``. It compiles the files of
+``design.json`` and ``rtl/macros`` as they are written, with no initial values and no
+Yosys step. Icarus 12 cannot elaborate the constant functions of ``compressor_tree``, so
+the script stops when it finds an older version.
+
+Both clocks run at their periods (``clk`` 1.0 ns, ``reg_clk`` 4.0 ns, 1.37 ns apart),
+``scan_en`` and ``test_mode`` are 0, and every data input is held at 0. The reset pins
+start high, so the synchronizers come out of their unknown state while the rest of the
+design is still unknown. The pins are then pulled low off the clock edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pin
+     - Low
+     - Held
+   * - ``rst_n``
+     - 10.3 ns to 30.3 ns
+     - 20 ``clk`` cycles
+   * - ``reg_rst_n``
+     - 12.9 ns to 52.9 ns
+     - 10 ``reg_clk`` cycles
+
+The run ends 400 ns after ``reg_rst_n`` rises. Each output is sampled at the falling edge
+of its own clock, half a period after the rising edge that set it. From the second rising
+edge after its domain's pin falls, where the domain enters reset (:doc:`interface`,
+"Resets"), to the end of the run, every sample must be 0 or 1. The script reads the port
+list of ``staurolite_tq`` and stops when the testbench leaves a one-bit output unchecked.
+Today these are ``res_ready``, ``lvl_valid`` and ``reg_ack``.
+
+The RTL's own assertions fail on the unknown state before reset. We count those and
+ignore them, but an assertion that fails after the ``clk`` domain has entered reset fails
+the check. The script prints one line per output and ends with ``reset-x: PASS`` or
+``reset-x: FAIL``, and exits 1 on a failure. It exits 2 when the check cannot run, for
+example on a missing or old tool, a compile error, a time-out, a run that stops early or
+an output line it does not know. It also exits 2 when no output was unknown before reset,
+because the registers were then set by something other than reset. A run takes about 6 s,
+most of it compiling.
+
+``scripts/reset_x_check --break`` shows that the check can fail. In a copy of the sources
+under ``build/reset_x/break`` it removes the reset of ``head_valid`` and ``tail_valid`` in
+``lvl_out``, so the output buffer's valid bits, and ``lvl_valid`` with them, never become
+known. Both modes were run on the current RTL of the working tree (``rtl/`` as in commit
+``781f638``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 26 22 18
+
+   * - Run
+     - ``res_ready``
+     - ``lvl_valid``
+     - ``reg_ack``
+     - Result
+   * - normal
+     - known at 441 of 441 edges
+     - known at 441 of 441 edges
+     - known at 109 of 109 edges
+     - PASS, exit 0
+   * - ``--break``
+     - known at 441 of 441 edges
+     - unknown at 441 of 441 edges, first at 11.5 ns
+     - known at 109 of 109 edges
+     - FAIL, exit 1
+
+In the ``--break`` run ``res_ready`` stays known although its stall term is unknown,
+because ``CONTROL.ENABLE`` is 0 after reset and no region is in flight.
+
+The check runs on RTL, where an ``if`` on an unknown condition takes its ``else`` branch,
+so it can miss an unknown that the netlist would show. It covers one reset sequence with
+idle inputs in functional mode, and only the one-bit outputs.
+
 Not covered
 -----------
 

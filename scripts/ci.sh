@@ -30,6 +30,8 @@ function_job=$!
 
 step model_selftest python3 model/test_tq_model.py
 step cases_current python3 model/gen_cases.py --check
+step reset_x make reset-x
+step reset_x_bad make reset-x-bad
 step flow_global_place make global-place
 step floorplan_targets make flow-check-global
 step signoff_early signoff run signoff/staurolite_tq.toml --early build/flow/global_place.odb \

@@ -82,3 +82,7 @@ reason = "scan flops replace the plain flip-flops after synthesis, and the chain
 
 [power]
 workload = "test=workload"
+# The sustained window: from the first header taken to the last level beat sent,
+# leaving out reset and the rate-table writes
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
