@@ -22,10 +22,10 @@ set ::clock_tree_built 1
 read_constraints $eco_sdc
 set_propagated_clock [all_clocks]
 
-# Margins the repair aims for, above sign-off's zero: the extraction here and
-# sign-off's differ by a few picoseconds
+# Margins in ps above sign-off's zero, since sign-off extracts at its own RC
+# corners and this stage at the single typical one
 set setup_margin 5
-set hold_margin 8
+set hold_margin 10
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Extraction runs in a session of its own and the SPEF is read for both scenes
@@ -120,8 +120,8 @@ set still_open [llength [unbuffered_ports]]
 if {$still_open > 0} {
     error "eco: $still_open ports still without a buffer of their own"
 }
-repair_timing -setup -setup_margin [expr {$setup_margin * 1e-12}] -max_utilization 85
-repair_timing -hold -hold_margin [expr {$hold_margin * 1e-12}] -max_utilization 85
+repair_timing -setup -setup_margin $setup_margin -max_utilization 85
+repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 detailed_placement
 check_placement
 

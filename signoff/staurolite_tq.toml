@@ -2,6 +2,9 @@
 include = "signoff/staurolite_tq.limits.toml"
 design = "design.json"
 
+# About 80,000 cells, so every tool gets four times its usual time
+patience = 4
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"
