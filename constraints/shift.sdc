@@ -56,6 +56,10 @@ set_output_delay {*}$reg_edge -min 0 $reg_outputs
 # unrelated. They land on two-flop synchronizers or on held data, so a bound of 1 ns serves here too.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+# In test mode rst_n reaches the reg_clk copy of the clk reset state through the
+# synchronizer bypass. The tester's 2 ns input budget lies on that path, so its
+# bound is the 1 ns crossing bound plus that budget.
+set_max_delay 3000 -ignore_clock_latency -from [get_ports rst_n] -to [get_clocks reg_clk]
 # Hold between unrelated clocks has no meaning, so only the bound above stays.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

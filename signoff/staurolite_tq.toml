@@ -24,6 +24,20 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# Scan ports in functional mode, where scan_en holds them idle. The clk chains
+# get half a clk period and chain 7 the register port's budget, as in func.sdc.
+[[timing.port]]
+name = "scan_*[[]7]"
+modes = ["func"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
 # SRAM macros: the kit's LEF and Liberty, with behavioural models of our own
 [[macro]]
 name = "fakeregfile_64x64"
