@@ -1,6 +1,6 @@
 # Second ECO round, from the first full sign-off run on the routed block: slew,
-# clock-pin slew at the register port's clock gate, and the hold and removal
-# checks that only shift mode makes
+# clock-pin slew at the register port's clock gate, and the hold checks that only
+# shift mode makes
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
 
@@ -22,7 +22,6 @@ set ::clock_tree_built 1
 set hold_margin 10
 set slew_margin 15
 set gate_cell ICGx3_ASAP7_75t_R
-set delay_cell HB4xp67_ASAP7_75t_L
 
 # Extracted parasitics of the first round's database
 set ::env(EXTRACT_ODB) $build_dir/eco.odb
@@ -33,7 +32,7 @@ foreach scene {ss ff} {
 }
 
 # Shift-mode constraints. Functional mode leaves out hold on the register access
-# fields and removal on the reset pins, which the tester drives in shift mode.
+# fields, which the tester drives in shift mode.
 # scan_en is left free, as sign-off also checks the flip-flops' D pins in this mode,
 # and hold between registers of one clock is then the same as in functional mode.
 read_sdc constraints/shift.sdc
@@ -63,30 +62,6 @@ $gate swapMaster [[ord::get_db] findMaster $gate_cell]
 repair_design -slew_margin $slew_margin -max_utilization 85
 
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-
-# Removal at the reset synchronizers. Hold repair leaves asynchronous pins alone,
-# so delay cells go in front of them until the check has its margin.
-foreach pin_name {RESETN SETN} {
-    for {set round 0} {$round < 4} {incr round} {
-        set late {}
-        foreach path [find_timing_paths -path_delay min -group_path_count 100 -slack_max [expr {$hold_margin * 1.0}]] {
-            set pin [$path pin]
-            if {[lindex [split [get_full_name $pin] /] end] eq $pin_name} {
-                lappend late [get_full_name $pin]
-            }
-        }
-        if {[llength $late] == 0} {
-            break
-        }
-        set index 0
-        foreach pin_path $late {
-            insert_buffer -load_pins [get_pins $pin_path] -buffer_cell $delay_cell \
-                -buffer_name reset_delay_${round}_$index -net_name reset_delay_net_${round}_$index
-            incr index
-        }
-        puts $report "removal round $round: delay cells before [join $late {, }]"
-    }
-}
 
 detailed_placement
 check_placement

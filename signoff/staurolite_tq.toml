@@ -24,14 +24,8 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
-# Scan ports in functional mode, where scan_en holds them idle. The clk chains
-# get half a clk period and chain 7 the register port's budget, as in func.sdc.
-[[timing.port]]
-name = "scan_*[[]7]"
-modes = ["func"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-
+# Scan ports in functional mode, where scan_en holds them idle. func.sdc gives the
+# clk chains half a clk period, and chain 7 an external delay of 2 ns, which is stricter.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
