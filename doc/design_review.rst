@@ -75,8 +75,8 @@ named by their plusargs (see :doc:`verification`).
      - low
      - Each gets a scan mux in front and is stitched inside a chain, never at its end.
      - scan stitch of run r03 (5 synchronizer stages behind scan muxes, none at a chain's
-       end) and its scan flush, which passed on the clock-tree netlist; shift-mode
-       sign-off not run yet
+       end), the scan flush on the final netlist of run r04, and sign-off's
+       ``crossings`` check in both modes in run r04
    * - R8
      - The locked ``cells`` is 96,000, twice the 48,000 estimate.
      - low

@@ -54,6 +54,9 @@ Pins and neighbours
      - south edge
      - test controller
 
+Every switching port has a buffer of its own beside its pin, and the clock ports drive
+the roots of the block's trees.
+
 Timing budgets at the ports count from the mean clock arrival at the block's registers.
 The chip's clock tree should deliver ``clk`` to the block pin so that the source and the
 entropy coder see the budgets below.
@@ -97,3 +100,8 @@ grid's pitch. M8 and M9 above the block carry only the grid. Signals stay on M1 
 The block's static IR drop is measured from its own M9 pins, and the whole 3% budget of
 the specification is used at this level, so the chip grid must deliver the supply to the
 M9 pins with no further drop allowed by this budget.
+
+Run r04 does not meet that budget yet. With the stated macro powers it measured 3.54% on
+VDD, at the supply pins of the 64x64 SRAMs, where their M4 bars join the grid through
+few cuts. Standard cells stay within 1.6%. A trial with denser M5 straps over the SRAMs
+read 2.01% on VDD and 1.83% on VSS (see ``runs/r04_signoff``).

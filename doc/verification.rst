@@ -345,7 +345,9 @@ Coverage and mutants
 passed both checks: coverage over 90% of lines and branches, and the mutant bars (26 of
 30 over all modules, 14 of 20 in control logic). Four mutants survived that run. On
 commit ``2de8b88`` (``make ci`` on a clean clone) both checks passed again and three
-survived: 21, 28 (the same change as 27 below, renumbered by the draw) and 97.
+survived: 21, 28 (the same change as 27 below, renumbered by the draw) and 97. Both full
+sign-off runs of run r04 passed coverage and mutants again, with the same three
+survivors.
 
 .. list-table::
    :header-rows: 1

@@ -47,3 +47,13 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - not yet routed
      - not measured
      - :doc:`r03_route/record`
+   * - r04
+     - ``2d522c2``
+     - GDS, two ECO rounds, full sign-off (SIGNOFF FAIL)
+     - -18.9 (sign-off, after ECO round 2); +9.7 after ECO round 1
+     - -100.9
+     - -2.7 (FF)
+     - 0
+     - 0 (router and sign-off ``drc``)
+     - 12,050 after ECO round 2
+     - :doc:`r04_signoff/record`
