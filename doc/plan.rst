@@ -564,6 +564,13 @@ chip grid's pitch, with the M9 straps as the block's supply pins. Signals stay o
 M7. The IR-drop figure is the block's own, from its M9 pins, and the whole 3% is this
 level's share.
 
+Each SRAM's supply pins are M4 bars, which the grid reaches where the core's M5 straps
+(0.12 um wide, one pair every 5.4 um) cross them. That is too few cuts for a macro's
+stated 2 mW: run r04 read 3.54% on VDD at the 64x64 SRAMs against 1.6% for any standard
+cell. A trial with a macro grid of M5 straps every 1.08 um over each SRAM, joined to M4
+and M6, read 2.01% on VDD and 1.83% on VSS. Those straps belong in ``flow/pdn.tcl``
+at the next full rebuild.
+
 Threshold voltages
 ------------------
 
