@@ -49,7 +49,7 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - :doc:`r03_route/record`
    * - r04
      - ``2d522c2``
-     - GDS, two ECO rounds, full sign-off (SIGNOFF FAIL)
+     - GDS, two ECO rounds, full sign-off (SIGNOFF OPEN with the pending list)
      - -18.9 (sign-off, after ECO round 2); +9.7 after ECO round 1
      - -100.9
      - -2.7 (FF)

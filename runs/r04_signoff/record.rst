@@ -187,6 +187,11 @@ so the gate's drive is not what sets that edge. The scan flush passed on the fin
 netlist of round 2 (8 chains, 9,441 flip-flops), and ``make scan-flush-bad`` failed chain
 2 as it must. ``make handoff`` rebuilt the views from that database.
 
+A third full run on the same database, with ``signoff/pending`` written and without
+``--record``, ended in SIGNOFF OPEN: 25 checks passed, ``record`` among them, and
+``rtl``, ``ir``, ``slack`` and ``clocks`` are open on the pending list
+(``runs/r04_signoff/signoff_run3.txt``).
+
 Not run
 -------
 

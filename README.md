@@ -18,9 +18,9 @@ the full `signoff run` on its database unless the table names another run.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | -18.9 ps in func at SS (15 endpoints, TNS -100.9 ps) after ECO round 2; shift met. +9.7 ps after ECO round 1 | sign-off, func and shift |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | -18.9 ps in func at SS (15 endpoints, TNS -100.9 ps) after ECO round 2; shift met. Func met after ECO round 1 (+9.7 ps in the flow's extraction) | sign-off, func and shift |
 | Hold at SS and FF, 10 ps | slack >= 0 | -2.7 ps at FF (1 endpoint in func, 2 in shift) | sign-off, func and shift |
-| Clock window at port registers | 5% of the period (sign-off) | worst 22 ps at SS | sign-off `clocks` |
+| Clock window at port registers | 30 ps of the mean (plan), 5% of the period (sign-off) | worst 22 ps at SS | sign-off `clocks` |
 | Throughput | <= 256 cycles a region at 4 lanes | 256 | bench `test=workload` |
 | Latency, last residual to first level | <= 360 cycles at 4 lanes | 325 | bench `test=latency` |
 | Bit-exact to the reference model | every beat | 12 of 12 bench runs on RTL, and every run on both netlists | sign-off `bench`, `gatesim` |
@@ -38,8 +38,9 @@ the full `signoff run` on its database unless the table names another run.
 
 ## Status
 
-The block is not signed off: the last full `signoff run` ends in SIGNOFF FAIL, with
-every failing item listed in `signoff/pending`. The open items are functional setup (-18.9 ps) and hold (-2.7 ps) after ECO round 2, whose shift-mode repair buffered a secondary-transform net, clock-pin slew at TT on six registers of the register port (70.9 ps against 60 ps), static IR drop on VDD (3.54%) at the SRAM supply pins, and the proof of the final netlist against the RTL (340 of 10,445 registers not proved). The full run on the database of ECO round 1 had met functional timing (+9.7 ps) and failed slew, clock-pin slew, shift-mode hold, the scan port budgets, IR drop and the RTL proof instead (`runs/r04_signoff/record.rst`).
+The block is not signed off. The last full `signoff run`, with `signoff/pending` in
+place, ends in SIGNOFF OPEN (25 checks passed, `rtl`, `ir`, `slack` and `clocks` open,
+`runs/r04_signoff/signoff_run3.txt`). The open items are functional setup (-18.9 ps) and hold (-2.7 ps) after ECO round 2, whose shift-mode repair buffered a secondary-transform net, clock-pin slew at TT on six registers of the register port (70.9 ps against 60 ps), static IR drop on VDD (3.54%) at the SRAM supply pins, and the proof of the final netlist against the RTL (340 of 10,445 registers not proved). The full run on the database of ECO round 1 had met functional timing (+9.7 ps) and failed slew, clock-pin slew, shift-mode hold, the scan port budgets, IR drop and the RTL proof instead (`runs/r04_signoff/record.rst`).
 
 Closed: specification, reference model, RTL (frozen), testbench with coverage and
 mutants, constraints for both modes, floorplan, scan, clock tree, routing to GDS with
