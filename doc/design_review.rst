@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice, each time from the requirements and the plan alone. Each
-finding below is a case that failed on the plan as it then stood. The table gives the fix that went into
+The plan was reviewed three times, each time from the requirements and the plan alone.
+The third review took the change from four lanes to two (R14 to R23). Each finding below
+is a case that failed on the plan as it then stood. The table gives the fix that went into
 :doc:`plan` and :doc:`interface`, and the test or run that covers it. Bench runs are
 named by their plusargs (see :doc:`verification`).
 
@@ -120,12 +121,77 @@ named by their plusargs (see :doc:`verification`).
        last write, and the order of the two engines keeps the half free by the next
        first write (plan "Transpose ownership").
      - ownership assertion in the RTL on every run, ``FIGURE region_cycles``
+   * - R14
+     - At two lanes the admission rule had two definitions, 16 cycles of lane work or
+       8 words of split 3 left to read. With the five-word row buffer ahead of the lanes,
+       8 words to read is up to 26 cycles of work, so the header comes 10 cycles earlier
+       than the other reading and ``res_ready`` rises at a cycle the ports cannot tell.
+     - medium
+     - One rule, counted in reads (56 words of split 3 read at two lanes, 48 at four),
+       stated in the interface, and the latency row that follows from it (97 cycles).
+     - ``test=latency`` (``FIGURE latency_cycles`` against 720)
+   * - R15
+     - ``ID`` read 0x5451_0004, four lanes, in a 2-lane build.
+     - medium
+     - Bits 7:0 of ``ID`` give the lane count.
+     - ``ID`` check at the start of every run
+   * - R16
+     - At a 156 um box the middle third of the west edge is 50.7 um of core, and the two
+       stacked 28 um residual buffers need 56 um before halos.
+     - medium
+     - Input zone from 0.3 to 0.7 of the box.
+     - floorplan targets script and the placement run at the 2-lane outline
+   * - R17
+     - The plan fixed the 2-lane box at the first synthesis, while the requirements fix
+       the outline at RTL freeze, and it claimed a coder size for the notch.
+     - medium
+     - The lane change lifts the 4-lane freeze, and the box comes from the frozen 2-lane
+       RTL. The coder-size claim is dropped.
+     - floorplan log of the placement run at the 2-lane outline
+   * - R18
+     - ``reg_ack`` after ``rst_n`` falls: with ``rst_n`` falling just before a ``reg_clk``
+       edge, an acknowledge can still be driven at the second edge, while the interface
+       said it was held low from there.
+     - medium
+     - The interface gives the third edge (fourth with late resolution). The hardware is
+       unchanged.
+     - ``test=reset_ack`` (13 rounds of ``rst_n`` against a pending write)
+   * - R19
+     - A high-half table write held back by a ``clk`` reset and made after it would
+       write a wrong entry if the staging register were reset.
+     - medium
+     - The interface states that the staging register has no reset, as built.
+     - ``test=reset_ack``, table round
+   * - R20
+     - The first latency row read 91 cycles where the plan's own steps give 87.
+     - low
+     - Corrected, then raised to 97 by R14.
+     - ``test=latency``
+   * - R21
+     - The header-slot margins were given as 150 and 300 cycles, where the plan's own
+       figures give about 134 at four lanes and 300 to 304 at two.
+     - low
+     - About 130 and 300.
+     - none needed, no slot is overwritten in use at either figure
+   * - R22
+     - The r01 column of the cell estimate added up to 80,764, not 80,773.
+     - low
+     - The 9 cells of the top level go into the last row.
+     - none needed
+   * - R23
+     - The box derivation as written (core over 0.84, square root, plus 4.32 um) gives
+       179.32 um for the 4-lane core, not 180.16, because the notch is 40% of the die's
+       box, not the core's.
+     - low
+     - The plan gives the L core as ``(D - 4.32)^2 - (0.4 D)^2``, as the floorplan script
+       computes it.
+     - floorplan log of the placement run at the 2-lane outline
 
 Known limits
 ------------
 
-``reg_ack`` for an access made just before a ``clk`` reset can still rise in the first
-two ``reg_clk`` cycles after ``rst_n`` falls, because the ``clk`` reset state reaches
-the ``reg_clk`` domain through a two-stage synchronizer. The effect of such an access
+``reg_ack`` for an access made just before a ``clk`` reset can still rise at the first
+two ``reg_clk`` edges after ``rst_n`` falls (the third with late resolution), because the
+``clk`` reset state reaches the ``reg_clk`` domain through a two-stage synchronizer. The effect of such an access
 may have been undone by the reset. Software that resets the ``clk`` domain alone must
 rewrite ``CONTROL`` afterwards in any case.

@@ -147,8 +147,9 @@ All four splits are always computed, so the mask changes only the decision and n
 timing. A mask of zero is taken as ``4'b0001``, so the 16x16 split is chosen.
 
 ``res_ready`` is high when the engine can take the next beat of the stream. A header is
-taken only when ``CONTROL.ENABLE`` is set and the row engine has at most 16 cycles of
-work left on the regions already taken (see the plan for the reason). Sample beats of a
+taken only when ``CONTROL.ENABLE`` is set and the row engine is near the end of the
+regions already taken, that is once it has read 56 of the 64 words of the last split of
+the last region taken (48 in the 4-lane build). The plan gives the reason. Sample beats of a
 region whose header was taken are taken whenever the engine is not stalled, also after
 ``ENABLE`` is cleared. ``res_ready`` is low in every cycle that follows a refused level
 beat, and during reset.
@@ -238,7 +239,7 @@ as fast as ``reg_clk``, as at the design's 1.0 GHz and 250 MHz.
    * - 0x004
      - ``ID``
      - RO
-     - 0x5451_0004 (four transform lanes)
+     - 0x5451_0002. Bits 7:0 give the lane count, so the 4-lane build reads 0x5451_0004.
    * - 0x100 to 0x1FF
      - ``RATE0``
      - RW
@@ -252,7 +253,9 @@ Other addresses read as zero and ignore writes, and are acknowledged like any ot
 
 A table entry is 64 bits. A write to the low half (even address) is kept in a staging
 register. A write to the high half (odd address) writes the whole entry as the written
-high half above the staged low half. Software therefore writes low then high. A read of
+high half above the staged low half. Software therefore writes low then high. The
+staging register has no reset, so a high-half write that a ``clk`` reset holds back and
+that is made after the reset still finds its low half. A read of
 either half reads the entry and returns that half.
 
 Rate tables can be accessed only while the engine is stopped and idle, which means
@@ -288,8 +291,9 @@ While the ``reg_clk`` domain is in reset:
   there (a write takes effect) but is never acknowledged.
 * The streams and the engine are not affected.
 
-``reg_ack`` is held low from the second ``reg_clk`` edge after ``rst_n`` falls, through
-a synchronizer of the ``clk`` reset state, until the ``clk`` domain has left reset. An
+``reg_ack`` is held low from the third ``reg_clk`` edge after ``rst_n`` falls (the
+fourth when the synchronizer's first stage resolves late), through a synchronizer of the
+``clk`` reset state, until the ``clk`` domain has left reset. An
 access made before the ``clk`` reset can still be acknowledged in the first two
 ``reg_clk`` cycles after ``rst_n`` falls, and that reset may then have undone it.
 

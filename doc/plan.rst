@@ -6,7 +6,7 @@ engine of an AVS2 encoder. For each 16x16 residual region it computes four candi
 splits (one 16x16 TU, four 8x8, four 16x4 and four 4x16), quantizes them, estimates
 distortion and rate, and sends the levels of the cheapest allowed split to the entropy
 coder. It is one flat ASAP7 hard macro, ``staurolite_tq``, with an L-shaped outline,
-running at 1.0 GHz and taking one region every 256 cycles.
+running at 1.0 GHz with two transform lanes and taking one region every 512 cycles.
 
 This document is the specification. Ports, stream formats, registers and reset
 behaviour are in :doc:`interface`. The reference model (``model/tq_model.py``) follows
@@ -186,8 +186,9 @@ So levels 0, 1, 2, 3, 4 and 40 cost ``T0[0]``, ``T0[1]``, ``T0[2]``, ``T0[3]``,
 
 Because the context depends on the group and the column only, and never on the row
 inside the group, the four coefficients of one group column share one word. The engine
-takes one group column per cycle, so table 0 is read once a cycle and every read serves
-all four lanes. Context numbers reach 111, inside the 128 words of table 0.
+takes one group column per word, so table 0 is read once a word and the read serves
+both phases of the word (see below). Context numbers reach 111, inside the 128 words of
+table 0.
 
 A group is coded when any of its levels is not zero. Its rate is
 
@@ -230,13 +231,63 @@ Engine
 Lanes and throughput
 ~~~~~~~~~~~~~~~~~~~~
 
-``LANES`` = 4. Each pass makes four coefficients a cycle, which is one 64-bit word of
-every memory. A split has 256 coefficients, so each pass spends 64 cycles a split and
-256 a region, which is the region period. The memories move one word a cycle, so four
-lanes is also the most they sustain. The RTL is built for four lanes only. At four lanes the first synthesis counts 80,773
-cells against the 48,000 estimate (run r01). Two lanes would roughly halve the lanes'
-share, but every unit's word handling is built around the four values of a memory word,
-so two lanes were not built.
+The lane count ``LANES`` of the transform, secondary-transform, quantizer and
+estimator units is a parameter of the package (``tq_pkg``), set by the define
+``TQ_LANES``. It takes 2 or 4, and the block is built at 2. A unit makes ``LANES``
+coefficients a cycle, so a 64-bit memory word of four values is taken or made over
+``4 / LANES`` cycles, called the phases of the word. Phase ``p`` holds values
+``LANES p`` to ``LANES p + LANES - 1`` of the word, so at two lanes bits 31:0 travel in
+phase 0 and bits 63:32 in phase 1. At two lanes a split of 64 words takes 128 cycles in each
+pass and a region 512, which is the region period. At four lanes the figures are 64 and
+256. Eight lanes would need two memory words a cycle, which the macros cannot give.
+
+The first synthesis at four lanes counted 80,773 cells against the 48,000 estimate
+(run r01). Its per-unit table put most of the excess in the row, column and quantizer
+lanes, whose size follows the lane count. The requirements accept 2 to 8 lanes, with
+throughput in proportion, so the block is built at 2 lanes, the count nearest to the
+estimate. It takes one region every 512 cycles and must send a region's first level
+within 720 cycles of its last residual sample. The 4-lane build stays legal and passes
+the testbench.
+
+.. list-table:: Cell estimate by unit at two lanes, from the 4-lane count of run r01
+   :header-rows: 1
+   :widths: 24 16 16 44
+
+   * - Unit
+     - r01, 4 lanes
+     - 2 lanes
+     - What scales
+   * - ``row_xform``
+     - 15,383
+     - 9,400
+     - four lanes of about 3,000 cells become two
+   * - ``col_xform``
+     - 27,165
+     - 19,600
+     - two lanes of about 3,800 cells go, the 2,048-bit strip ring stays
+   * - ``quant``
+     - 18,471
+     - 9,900
+     - two of the four quantizer lanes, and a 32-bit register of the first phase's levels
+   * - ``sec_xform``
+     - 9,069
+     - 5,700
+     - two of the four secondary lanes; the delay line keeps its bits (twice as deep, half as wide)
+   * - ``rd_est``
+     - 6,246
+     - 5,500
+     - two magnitude bins and rate adders instead of four
+   * - other units and SRAM wrappers
+     - 4,439
+     - 4,439
+     - unchanged (9 cells of the top level among them)
+   * - total
+     - 80,773
+     - 54,500
+     -
+
+The estimate is 14% over the 48,000 of the requirements. It is corrected from the first
+synthesis at two lanes.
 
 .. list-table::
    :header-rows: 1
@@ -250,16 +301,16 @@ so two lanes were not built.
      - header capture and header slots, residual buffer writes, word counts, admission
    * - row pass
      - ``row_xform``
-     - region and split sequencing, residual reads, four row-transform lanes, transpose writes
+     - region and split sequencing, residual reads, row-transform lanes, transpose writes
    * - column pass
      - ``col_xform``
-     - transpose reads into two strip buffers, four column-transform lanes
+     - transpose reads into two strip buffers, column-transform lanes
    * - secondary
      - ``sec_xform``
-     - 4x4 secondary transform of the corner group, fixed delay for every word
+     - 4x4 secondary transform of the corner group, fixed delay for every phase
    * - quantizer
      - ``quant``
-     - four deadzone quantizers, reconstructions and squared errors, candidate writes
+     - deadzone quantizer lanes, reconstructions and squared errors, candidate writes
    * - estimator
      - ``rd_est``
      - rates from both tables, group flags, distortion and rate sums, lambda times rate
@@ -278,9 +329,11 @@ so two lanes were not built.
 
 The transform lanes follow the even/odd butterfly of the reference encoder. A lane that
 makes frequency ``k`` needs only ``E[i] = x[i] + x[N-1-i]`` (even ``k``) or
-``O[i] = x[i] - x[N-1-i]`` (odd ``k``), at most eight terms. Lanes 0 and 2 always make
-even frequencies and lanes 1 and 3 odd ones, because a pass makes frequencies ``4q`` to
-``4q+3`` together. Each product multiplies a data term by a constant from the matrix,
+``O[i] = x[i] - x[N-1-i]`` (odd ``k``), at most eight terms. An output word holds
+frequencies ``4q`` to ``4q+3``, and lane ``k`` makes frequency ``4q + LANES p + k`` in
+phase ``p``. So at either lane count the even lanes always make even frequencies and the
+odd lanes odd ones, and each lane's constant table is indexed by the size and by
+``g = 4q / LANES + p``, the lane group (0 to ``N / LANES - 1``). Each product multiplies a data term by a constant from the matrix,
 recoded as radix-4 Booth digits and stored that way, so a product is four partial
 products and a lane sums 32 of them in a compressor tree before one carry-propagate
 adder, the rounding and the shift. This is the multiplier structure of "Design and
@@ -295,12 +348,15 @@ Row pass
 ~~~~~~~~
 
 The row engine takes regions in arrival order and the splits of a region in order. For
-each TU it reads the residual rows from the region's residual buffer, one word (four
-samples) a cycle, and computes ``W/4`` output words per row. The reads of split ``s``
-go TU by TU and row by row, so a row of ``W`` samples takes ``W/4`` reads and ``W/4``
-cycles of lane work. The output words are written to transpose half ``s mod 2`` at
-address ``16 t + r (W/4) + q`` in the order they are made (``q`` is the group of four
-horizontal frequencies).
+each TU it reads the residual rows from the region's residual buffer, at most one word
+(four samples) a cycle, and computes ``W/4`` output words per row. The reads of split
+``s`` go TU by TU and row by row, so a row of ``W`` samples takes ``W/4`` reads and
+``W/2`` cycles of lane work at two lanes. Reads run ahead of the lanes into a five-word
+row buffer and stop while it has no room. An output word is made in two consecutive
+lane cycles, and the results of phase 0 wait in a 32-bit register until phase 1
+completes the word. The word is then written to transpose half ``s mod 2`` at address
+``16 t + r (W/4) + q`` (``q`` is the group of four horizontal frequencies), so the row
+engine writes at most one word every second cycle.
 
 Split 0 follows the arrival of the region. The row engine reads residual word ``w`` of
 the region being written only after the cycle in which word ``w`` was written, and
@@ -310,12 +366,24 @@ Column pass
 ~~~~~~~~~~~
 
 When the row engine has written the last word of split ``s``, it signals the column
-engine, which reads the split from the transpose half one word a cycle, strip by strip.
-A strip is four adjacent columns of one TU, so it takes ``H`` words. While one strip
-buffer is loaded, the column lanes work on the other. For each strip the lanes make the
-words of the strip's groups in coding-group order, four vertical frequencies of one
-column a cycle, which is ``H`` cycles a strip. A split thus takes 64 cycles of reads
-and 64 cycles of lane work, one strip apart.
+engine, which reads the split from the transpose half strip by strip, one word every
+second cycle (every cycle at four lanes) and without a pause. A strip is four adjacent
+columns of one TU, so it takes ``H`` words. The words land in a ring of 32 rows, where
+each split starts at row 0, so the ring holds two strips of 16 rows or more of the
+shorter ones. While one strip is loaded, the column lanes work on another. For each
+strip the lanes make the words of the strip's groups in coding-group order, one column
+a word, two vertical frequencies of that column a cycle. That is ``2H`` cycles a strip,
+the same time as the strip's reads, so a split takes 128 cycles of reads and 128 of
+lane work, one strip apart. The words leave as a stream of phases, phase 0 (the lower
+two frequencies) in the cycle before phase 1.
+
+A strip's rows are written again only after the lanes have finished with it. Within a
+split a strip lands in ``2H`` cycles and the lanes spend ``2H`` cycles on the strip
+before it, so two strips never overlap. Where a split with shorter strips follows one
+with longer strips (16x16 then 8x8), the lanes can lag the landing by up to one long
+strip. The ring still has room, because the next split starts at row 0 and its strips
+reach the rows of the lagging strip only 32 landed rows later. A count assertion in the
+RTL checks the ring at every landing.
 
 Transpose ownership
 ~~~~~~~~~~~~~~~~~~~
@@ -325,15 +393,17 @@ split's last write, and to the column pass from the cycle after the last write u
 last read. The two engines keep this without any handshake:
 
 * The column engine starts reading split ``s`` in the cycle after its last write
-  (cycle ``L_s + 1``) and reads 64 words without a pause, so its last read is at
-  ``L_s + 64``. It is always free then, because it started split ``s - 1`` at
-  ``L_{s-1} + 1 <= L_s - 63``.
-* The row engine writes one word a cycle at most, so the first write of split ``s + 2``,
-  which uses the same half, comes after the 64 writes of split ``s + 1``, at
-  ``L_s + 65`` or later.
+  (cycle ``L_s + 1``) and reads 64 words, one every second cycle without a pause, so its
+  last read is at ``L_s + 127``.
+* The row engine writes at most one word every second cycle, so the 64 writes of split
+  ``s + 1`` end at ``L_{s+1} >= L_s + 128``, and the first write of split ``s + 2``,
+  which uses the same half, comes at ``L_s + 130`` or later. The column engine is free
+  for split ``s + 1`` at ``L_{s+1} + 1 >= L_s + 129``, after its last read of split
+  ``s``.
 
-So a half is read for the last time at least one cycle before it is written again, at
-any input rate and any stall pattern (a stall holds both engines). Note that the row
+So a half is read for the last time at least two cycles before it is written again, at
+any input rate and any stall pattern (a stall holds both engines). At four lanes the
+same argument, with one word a cycle, gives ``L_s + 64``, ``L_s + 65`` and one cycle. Note that the row
 engine never waits for a half. It starts a split as soon as it has the data, and the
 order above guarantees the half is free by its first write. An assertion in the RTL
 checks every write and read against the ownership, and the testbench runs it on every
@@ -342,19 +412,28 @@ case.
 Secondary transform, quantizer and estimator
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-These follow the column engine as one stream of words, each with its region parity,
-split and word index. The secondary transform delays every word by the same number of
-cycles. For the first group of an intra TU it applies the vertical transform to each
-column as it arrives, keeps the four results, applies the horizontal transform once the
-fourth column is in, and puts the four new columns back in their places in the stream.
+These follow the column engine as one stream of phases, each with its region parity,
+split, word index and phase. The two phases of a word come in order, and inside a strip
+in consecutive cycles. The secondary transform delays every phase by the same number of
+cycles. For the first group of an intra TU it holds phase 0 of each column, and once
+phase 1 is in, its two lanes make the column's four vertical results in two cycles,
+rows 0 and 1 first. After the fourth column they make the horizontal results, one
+phase of one output column a cycle, and put them back in their places in the stream.
+Columns arrive every second cycle and take the lanes for two, so the vertical pass keeps
+up, and the eight cycles of the horizontal pass end long before the next TU's first
+group, 32 phases later at least.
 
-The quantizer writes each word of levels to the candidate store of its region
-(address ``64 s + i``) and passes the levels and the word's summed squared error to the
-estimator. The estimator reads table 0 at the word's context one cycle ahead of the
-word, and table 1 once a group, adds the rates, keeps the group's coded flag for the
-next group's context, and sums ``D`` and ``R`` for the split. After the split's last
-word it forms ``D + lambda x R`` and passes it to the compare, which decides once the
-fourth cost of a region is in.
+The quantizer's two lanes quantize, reconstruct and square one phase a cycle. Phase 0's
+levels wait in a register, and at phase 1 the whole word of levels is written to the
+candidate store of its region (address ``64 s + i``). The levels and the phase's summed
+squared error go on to the estimator. The estimator reads table 0 at the word's context
+with phase 0, one cycle ahead of it, and table 1 with the first phase of a group. The
+wrapper's hold register keeps the read word, so phase 1 meets the same table word even
+after stalled cycles between the phases. It adds the rates of each phase, keeps the
+group's coded flag for the next group's context (a group is coded when a level of any
+phase of its four words is not zero), and sums ``D`` and ``R`` for the split. After the
+split's last phase it forms ``D + lambda x R`` and passes it to the compare, which
+decides once the fourth cost of a region is in.
 
 Output and stall
 ~~~~~~~~~~~~~~~~
@@ -373,6 +452,13 @@ After a stalled cycle the buffer holds at most one beat once the head is taken, 
 engine can push again. The buffer never holds more than two beats, and the engine loses
 exactly one cycle for each refused beat.
 
+A stall can fall between the two phases of a word in any unit. The registers that hold
+a word's first phase (the row and quantizer result registers, the secondary transform's
+held column) are on their unit's gated clock, and SRAM read data is kept by the
+wrappers' hold registers, so a stall at either phase neither drops nor repeats a value.
+A ``clk`` reset at either phase clears every unit's valid bits and phase state with the
+rest of the engine and discards the half-made word with its region, as for any reset.
+
 Header slots
 ~~~~~~~~~~~~
 
@@ -381,9 +467,9 @@ A region's header fields are kept in one of two slots, chosen by the region's pa
 loaded when the header is taken, and selects it by the parity carried with each word.
 Scale and lambda thus switch at each unit's own region boundary. A slot is reused only
 by the region two later, whose header can be taken only when the row engine has at most
-16 cycles left on the region before it. By then the older region has left the
-quantizer by over 150 cycles and its costs are computed, so no field is overwritten in
-use. The quantizer keeps one copy of each scale per lane, already in Booth digits, so
+16 cycles left on the region before it. At two lanes the older region has then left
+the quantizer by about 300 cycles (about 130 at four lanes) and its costs are computed,
+so no field is overwritten in use. The quantizer keeps one copy of each scale per lane, already in Booth digits, so
 the scale nets fan out to one lane each.
 
 Memories
@@ -429,39 +515,57 @@ Latency
 
 Latency runs from the edge that takes a region's last residual beat to the edge that
 takes its first level beat, with ``lvl_ready`` high and the source offering a beat every
-cycle. At four lanes the limit is 360 cycles.
+cycle. The limit is 360 cycles at four lanes and 720 at two. The steps at two lanes:
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 70 15 15
 
    * - Step
-     - Cycles
-   * - row engine behind the arrival of split 0 (admission rule), and its 7-cycle pipeline
+     - 2 lanes
+     - 4 lanes
+   * - row engine behind the arrival of split 0 (admission rule, 128 cycles of lane work
+       for 64 cycles of arrival), and its 7-cycle pipeline
+     - 97
      - 23
    * - row passes of splits 1 to 3
+     - 384
      - 192
-   * - column pass of split 3, from its last transpose write to its last output word (one
-       16-word strip, 64 words, 6-cycle lanes)
+   * - column pass of split 3, from its last transpose write to its last output phase
+       (one 16-word strip landed, 128 cycles of lanes, 6-cycle lanes)
+     - 166
      - 86
-   * - secondary transform (7), quantizer (6) and estimator (5)
+   * - secondary transform (13 and 7), quantizer (6) and estimator (5)
+     - 24
      - 18
    * - compare and decision beat
      - 3
+     - 3
    * - first level word read and output buffer
      - 3
-   * - total, margin
-     - 325, 35
+     - 3
+   * - total
+     - 677
+     - 325
+   * - margin
+     - 43
+     - 35
 
-The testbench's ``latency`` run measures 325 cycles (commit ``bc3eb5d``), the
-total of this table.
+At four lanes the testbench's ``latency`` run measured 325 cycles (commit ``bc3eb5d``),
+the total of this table. The 2-lane column is an estimate until the same run measures it.
 
 The row engine can only follow the arrival of split 0 if the region is not taken earlier
 than it can be worked on. Otherwise the last beat arrives early and its latency grows by
 the time the region waits. The input therefore takes a header only when the row engine
-has at most 16 cycles of work left, and the residual ping-pong covers that overlap.
-With that rule the row engine never waits for data while the source keeps up, so the
-period stays at 256 cycles.
+is near the end of the regions it has, and the residual ping-pong covers that overlap.
+The rule is counted in reads: a header can be taken once the row engine has read 56 of
+the 64 words of split 3 at two lanes, or 48 at four. At four lanes that leaves
+16 cycles of lane work. At two lanes it leaves up to 26, because the five-word row
+buffer runs ahead of the lanes, which adds up to 10 cycles to the first row of the table
+(97 rather than 87). With that rule the row engine never waits for data while the
+source keeps up, so the period stays at 512 cycles (256 at four lanes). At two lanes the
+source is faster than the row engine, so the last beat arrives about 90 cycles before
+split 0 is done.
 
 Clocks, resets and clock gating
 -------------------------------
@@ -519,12 +623,17 @@ drawn as a polygon die. The box is set at RTL freeze so that the synthesized cel
 plus the macro area fill 54% of the L-shaped core. Data flows from the west edge to the
 inner corner of the L.
 
-At RTL freeze (commit ``bc3eb5d``) synthesis gives 10,829 um\ :sup:`2` of cells and the
-macros 3,063 um\ :sup:`2`, 13,892 um\ :sup:`2` together. At 54% that needs an L core of
-25,726 um\ :sup:`2`. The L is 84% of its box (1 - 0.4 x 0.4), and the core sits 2.16 um
-inside the die, so the box is 180.16 um on a side (180.09 um on the 0.27 um row grid,
-run r02). The notch is then 72 um square, room for an entropy coder of about
-5,000 um\ :sup:`2`.
+The notch is 40% of the die's box, and the core sits 2.16 um inside the die, so a box
+of side ``D`` has an L core of ``(D - 4.32)^2 - (0.4 D)^2``. The 4-lane freeze (commit
+``bc3eb5d``) had 10,829 um\ :sup:`2` of cells and the macros' 3,063 um\ :sup:`2`,
+13,892 um\ :sup:`2` together. At 54% that needs an L core of 25,726 um\ :sup:`2`, which
+gave a box of 180.16 um (run r02).
+
+The change to two lanes lifts that freeze, and the outline is fixed again when the
+2-lane RTL is frozen, from its synthesized area by the floorplan script's own
+derivation. The cell estimate above scales to about 7,300 um\ :sup:`2` of cells, which
+needs an L core of about 19,200 um\ :sup:`2` and a box of about 156 um with a 62 um
+notch. The zones, macro places, pins and grid follow the box by fraction or by query.
 
 .. list-table::
    :header-rows: 1
@@ -534,8 +643,9 @@ run r02). The notch is then 72 um square, room for an entropy coder of about
      - Place
      - Contents
    * - input
-     - west edge, middle third
-     - ``res_*`` pins, ``res_in``, both residual buffers with pins facing east
+     - west edge, from 0.3 to 0.7 of the box
+     - ``res_*`` pins (middle third), ``res_in``, both residual buffers with pins facing
+       east
    * - row pass
      - west arm, north of the input
      - ``row_xform``
