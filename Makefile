@@ -13,7 +13,7 @@ export FLOW_BUILD := $(BUILD)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: synth floorplan place cts global_route route eco eco2 final flow-check early global-place flow-check-global model-test cases cases-check reset-x reset-x-bad signoff-quick ci signoff FORCE
+.PHONY: synth floorplan place cts global_route route eco eco2 final flow-check early global-place flow-check-global model-test cases cases-check bench-lanes4 reset-x reset-x-bad signoff-quick ci signoff FORCE
 
 # Content stamps: a stage runs again when the content of its inputs changes,
 # not when a file is only touched. The stamp keeps its date while the sums match.
@@ -36,6 +36,8 @@ endef
 ifneq ($(wildcard $(DESIGN_JSON)),)
 rtl_files := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))")
 rtl_includes := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['inc'] or []))")
+bench_files := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
+bench_runs := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 endif
 synth_scripts := flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/abc.script
 
@@ -116,6 +118,28 @@ cases:
 
 cases-check:
 	python3 model/gen_cases.py --check
+
+# The bench at four lanes, every run of design.json; each must end in BENCH PASS
+BENCH_LANES4 := build/bench_lanes4
+
+bench-lanes4:
+	@mkdir -p $(BENCH_LANES4)
+	@echo "bench-lanes4: build log in $(BENCH_LANES4)/build.log"
+	@verilator --binary --timing -Wno-fatal --timescale 1ns/1ps +define+TQ_LANES=4 -j 4 \
+		--top-module tb_staurolite_tq -Mdir $(BENCH_LANES4)/obj -o bench \
+		$(rtl_files) $(bench_files) > $(BENCH_LANES4)/build.log 2>&1 \
+		|| (tail -30 $(BENCH_LANES4)/build.log; false)
+	@failed=0; \
+	for run in $(bench_runs); do \
+		name=$${run#+test=}; \
+		name=$${name//[^A-Za-z0-9_]/_}; \
+		/usr/bin/time -f %e -o $(BENCH_LANES4)/$$name.time \
+			$(BENCH_LANES4)/obj/bench $$run +period_ns=1.0 +verilator+quiet > $(BENCH_LANES4)/$$name.log 2>&1; \
+		last=$$(grep -v "^- " $(BENCH_LANES4)/$$name.log | tail -n 1); \
+		printf '%-14s %6s s  %s\n' $$name $$(tail -n 1 $(BENCH_LANES4)/$$name.time) "$$last"; \
+		[ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "bench-lanes4: $$failed runs failed, logs in $(BENCH_LANES4)"; false; fi
 
 # Four-state reset check in Icarus, and its failure on a copy without one reset
 reset-x:

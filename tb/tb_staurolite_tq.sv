@@ -13,7 +13,7 @@ module tb_staurolite_tq;
   localparam logic [9:0] ID = 10'h004;
   localparam logic [9:0] RATE0 = 10'h100;
   localparam logic [9:0] RATE1 = 10'h200;
-  localparam logic [31:0] ID_VALUE = 32'h5451_0004;
+  localparam logic [23:0] ID_PREFIX = 24'h5451_00;
 
   // Pins
   logic clk = 1'b0;
@@ -66,6 +66,12 @@ module tb_staurolite_tq;
   int unsigned seed = 1;
   bit settings_ready = 1'b0;
   int lanes = 4;
+  logic [31:0] id_value = '0;
+
+  // A span of cycles at four lanes, stretched to the lane count
+  function automatic int lane_cycles(input int cycles);
+    return cycles * 4 / lanes;
+  endfunction
 
   // Case data
   logic [63:0] stim [0:BEATS*MAX_REGIONS-1];
@@ -178,10 +184,33 @@ module tb_staurolite_tq;
   longint decision_stalled [0:MAX_REGIONS-1];
   longint decision_unstalled [0:MAX_REGIONS-1];
   longint last_residual_edge [0:MAX_REGIONS-1];
+  longint header_edge [0:MAX_REGIONS-1];
   longint first_header_edge = -1;
   realtime first_header_time = 0;
   realtime last_level_time = 0;
   int worst_latency = 0;
+
+  // Phase sweeps. A memory word passes a unit in 4 / lanes cycles, so four
+  // consecutive offsets k from an event edge put a stall, gap or reset into
+  // every phase of every unit that is busy at that point.
+  typedef struct {
+    longint edge_number;
+    int length;
+    int offset;
+    string label;
+  } sweep_point_t;
+
+  sweep_point_t stall_plan [$];
+  sweep_point_t gap_plan [$];
+  int sweep_offsets [string];
+  int sweep_points [string];
+  string sweep_labels [$];
+
+  // Sweep settings of the run, by region number since reset
+  int decision_sweep_first = -1;
+  int decision_sweep_last = -2;
+  int header_sweep_first = -1;
+  int header_sweep_last = -2;
 
   // ------------------------------------------------------------------
   // reg_clk domain state
@@ -219,6 +248,123 @@ module tb_staurolite_tq;
   bit master_busy_at_ack = 1'b0;
   longint master_busy_since = 0;
   longint master_idle_since = 0;
+
+  // ------------------------------------------------------------------
+  // Phase sweeps
+  // ------------------------------------------------------------------
+
+  function automatic void sweep_note(input string label, input int offset);
+    if (!sweep_points.exists(label)) begin
+      sweep_points[label] = 0;
+      sweep_offsets[label] = 0;
+      sweep_labels.push_back(label);
+    end
+    sweep_points[label]++;
+    sweep_offsets[label] |= 1 << offset;
+  endfunction
+
+  function automatic void plan_stall(input longint edge_number, input int offset,
+                                     input string label);
+    sweep_point_t point;
+    point.edge_number = edge_number;
+    point.length = 1;
+    point.offset = offset;
+    point.label = label;
+    stall_plan.push_back(point);
+  endfunction
+
+  function automatic void plan_gap(input longint edge_number, input int length, input int offset,
+                                   input string label);
+    sweep_point_t point;
+    point.edge_number = edge_number;
+    point.length = length;
+    point.offset = offset;
+    point.label = label;
+    gap_plan.push_back(point);
+  endfunction
+
+  function automatic bit stall_planned(input longint edge_number);
+    foreach (stall_plan[index])
+      if (stall_plan[index].edge_number == edge_number)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit gap_planned(input longint edge_number);
+    foreach (gap_plan[index])
+      if (edge_number >= gap_plan[index].edge_number
+          && edge_number < gap_plan[index].edge_number + gap_plan[index].length)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // Stalls at four positions of the output, k cycles later in each region
+  function automatic void plan_decision_sweep(input int region, input longint edge_number);
+    int offset;
+    if (region < decision_sweep_first || region > decision_sweep_last)
+      return;
+    offset = (region - decision_sweep_first) % 4;
+    for (int position = 0; position < 4; position++)
+      plan_stall(edge_number + 1 + 16 * position + offset, offset,
+                 $sformatf("lvl_ready low at decision edge + %0d + k", 1 + 16 * position));
+  endfunction
+
+  // The first four regions get stalls, the next ones source gaps, each k cycles
+  // later than the region before
+  function automatic void plan_header_sweep(input int region, input longint edge_number);
+    int step;
+    int offset;
+    if (region < header_sweep_first || region > header_sweep_last)
+      return;
+    step = region - header_sweep_first;
+    offset = step % 4;
+    if (step < 4) begin
+      for (int position = 0; position < 4; position++)
+        plan_stall(edge_number + 1 + 16 * position + offset, offset,
+                   $sformatf("lvl_ready low at header edge + %0d + k", 1 + 16 * position));
+    end else begin
+      plan_gap(edge_number + 1 + offset, 1, offset, "res_valid low at header edge + 1 + k, 1 cycle");
+      plan_gap(edge_number + 32 + offset, 48, offset, "res_valid low at header edge + 32 + k, 48 cycles");
+    end
+  endfunction
+
+  // A planned stall must meet an offered beat and a planned gap an idle source
+  task automatic check_sweep_points(input longint edge_number, input bit refused);
+    for (int index = stall_plan.size() - 1; index >= 0; index--) begin
+      if (stall_plan[index].edge_number == edge_number) begin
+        if (refused)
+          sweep_note(stall_plan[index].label, stall_plan[index].offset);
+        else
+          fail($sformatf("planned stall at edge %0d (%s, k = %0d) met no level beat", edge_number,
+                         stall_plan[index].label, stall_plan[index].offset));
+      end
+      if (stall_plan[index].edge_number <= edge_number)
+        stall_plan.delete(index);
+    end
+    for (int index = gap_plan.size() - 1; index >= 0; index--) begin
+      if (gap_plan[index].edge_number == edge_number) begin
+        if (!res_valid)
+          sweep_note(gap_plan[index].label, gap_plan[index].offset);
+        else
+          fail($sformatf("planned source gap at edge %0d (%s, k = %0d) found a beat still offered",
+                         edge_number, gap_plan[index].label, gap_plan[index].offset));
+      end
+      if (gap_plan[index].edge_number + gap_plan[index].length - 1 <= edge_number)
+        gap_plan.delete(index);
+    end
+  endtask
+
+  task automatic report_sweeps();
+    string offsets;
+    foreach (sweep_labels[index]) begin
+      offsets = "";
+      for (int offset = 0; offset < 32; offset++)
+        if (sweep_offsets[sweep_labels[index]][offset])
+          offsets = {offsets, $sformatf(" %0d", offset)};
+      $display("SWEEP %s: k =%s, %0d points", sweep_labels[index], offsets,
+               sweep_points[sweep_labels[index]]);
+    end
+  endtask
 
   // ------------------------------------------------------------------
   // Reset pins
@@ -274,6 +420,8 @@ module tb_staurolite_tq;
     regions_received = 0;
     refused_before = 1'b0;
     runs_started_region = -1;
+    stall_plan.delete();
+    gap_plan.delete();
     enable_state = control_write_in_flight() ? 2 : 0;
 
     // the region being sent is lost, so start the next one with its header
@@ -305,6 +453,7 @@ module tb_staurolite_tq;
   endtask
 
   task automatic drive_source();
+    bit held;
     if (source_restart) begin
       source_restart = 1'b0;
       source_taken = 1'b0;
@@ -324,10 +473,14 @@ module tb_staurolite_tq;
     end
     if (source_region < 0 && source_beat == 0 && source_queue.size() > 0)
       source_region = source_queue.pop_front();
+
+    // a header of the header sweep waits for the decision beat of the region before
+    held = source_beat == 0 && headers_since_reset >= header_sweep_first
+           && headers_since_reset <= header_sweep_last && decisions_since_reset < headers_since_reset;
     if (!res_valid) begin
       if (source_gap > 0) begin
         source_gap--;
-      end else if (source_region >= 0 && !source_pause) begin
+      end else if (source_region >= 0 && !source_pause && !held && !gap_planned(edge_count + 1)) begin
         res_valid = 1'b1;
         res_data = stim[source_region * BEATS + source_beat];
       end
@@ -389,6 +542,8 @@ module tb_staurolite_tq;
       end
       default: lvl_ready = 1'b1;
     endcase
+    if (stall_planned(edge_count + 1))
+      lvl_ready = 1'b0;
   endtask
 
   task automatic take_level_beat(input longint edge_number);
@@ -407,6 +562,7 @@ module tb_staurolite_tq;
       fail($sformatf("case %s region %0d (case region %0d) beat %0d: expected %016h, got %016h",
                      case_name, regions_received, case_region, sink_beat, expected, lvl_data));
     if (sink_beat == 0) begin
+      plan_decision_sweep(decisions_since_reset, edge_number);
       if (decisions_since_reset < MAX_REGIONS) begin
         decision_edge[decisions_since_reset] = edge_number;
         decision_stalled[decisions_since_reset] = stalled_edges;
@@ -438,6 +594,9 @@ module tb_staurolite_tq;
         first_header_time = $realtime;
       end
       expect_queue.push_back(source_region);
+      plan_header_sweep(headers_since_reset, edge_number);
+      if (headers_since_reset < MAX_REGIONS)
+        header_edge[headers_since_reset] = edge_number;
       headers_since_reset++;
       headers_total++;
     end
@@ -487,6 +646,7 @@ module tb_staurolite_tq;
     end
 
     refused = lvl_valid && !lvl_ready;
+    check_sweep_points(next_edge, refused);
     refused_before = refused;
     refused_data = lvl_data;
     if (refused)
@@ -813,10 +973,15 @@ module tb_staurolite_tq;
     wait_clk_reset_exit();
     wait_reg_reset_exit();
 
+    // the low byte of ID gives the lane count, and only 2 and 4 are built
     reg_read_word(ID, id);
-    if (id !== ID_VALUE)
-      fail($sformatf("ID reads %08h, expected %08h", id, ID_VALUE));
+    if (id[31:8] !== ID_PREFIX || !(id[7:0] inside {8'd2, 8'd4})) begin
+      fail($sformatf("ID reads %08h, expected 54510002 or 54510004", id));
+      $finish;
+    end
+    id_value = id;
     lanes = int'(id[7:0]);
+    $display("ID %08h, %0d lanes", id, lanes);
     load_tables();
     read_back_sample();
   endtask
@@ -827,7 +992,7 @@ module tb_staurolite_tq;
     while (source_queue.size() > 0 || source_region >= 0 || expect_queue.size() > 0) begin
       @(posedge clk);
       waited++;
-      if (waited > 20000 + 1200 * (source_queue.size() + expect_queue.size())) begin
+      if (waited > lane_cycles(20000 + 1200 * (source_queue.size() + expect_queue.size()))) begin
         fail($sformatf("run did not drain: %0d regions to send, %0d in flight",
                        source_queue.size(), expect_queue.size()));
         $finish;
@@ -902,6 +1067,25 @@ module tb_staurolite_tq;
     report_region_cycles(1'b0);
   endtask
 
+  // Held regions with stalls and source gaps at swept offsets, then the rest
+  // of the case at random rates
+  task automatic run_masks();
+    source_mode = SOURCE_FULL;
+    sink_mode = SINK_HIGH;
+    header_sweep_first = 1;
+    header_sweep_last = 8;
+    reg_write_word(CONTROL, 32'h1);
+    queue_regions(0, 9);
+    wait_received(9, lane_cycles(9 * 700), "header sweep");
+    header_sweep_first = -1;
+    header_sweep_last = -2;
+
+    source_mode = SOURCE_GAPS;
+    sink_mode = SINK_RANDOM;
+    queue_regions(9, case_regions - 9);
+    finish_run();
+  endtask
+
   task automatic run_registers();
     logic [9:0] unmapped [5] = '{10'h005, 10'h007, 10'h0ff, 10'h300, 10'h3ff};
     logic [63:0] saved10;
@@ -915,7 +1099,7 @@ module tb_staurolite_tq;
     reg_expect(ERROR, 32'h0, "ERROR after reset");
     reg_expect(REGIONS, 32'h0, "REGIONS after reset");
     reg_write_word(ID, 32'h0);
-    reg_expect(ID, ID_VALUE, "ID after a write");
+    reg_expect(ID, id_value, "ID after a write");
     reg_write_word(REGIONS, 32'hffff_ffff);
     reg_expect(REGIONS, 32'h0, "REGIONS after a write");
     reg_write_word(STATUS, 32'h0);
@@ -980,13 +1164,13 @@ module tb_staurolite_tq;
     source_pause = 1'b0;
     reg_expect(table_address(0, 9, 0), 32'h0, "table read while stopped but not idle");
     reg_expect(ERROR, 32'h1, "TABLE_BUSY after a table read while not idle");
-    wait_received(1, 2000, "first region");
+    wait_received(1, lane_cycles(2000), "first region");
     sink_mode = SINK_LOW;
     wait (lvl_valid === 1'b1);
     wait_clk(5);
     check_status("STATUS during a stall");
     sink_mode = SINK_RANDOM;
-    wait_received(2, 4000, "regions after ENABLE cleared");
+    wait_received(2, lane_cycles(4000), "regions after ENABLE cleared");
     wait_clk(400);
     if (headers_total != 2)
       fail("a header was taken after CONTROL.ENABLE was cleared");
@@ -1042,7 +1226,7 @@ module tb_staurolite_tq;
     queue_regions(0, 12);
 
     // during the level beats of region 1, with an ERROR flag set
-    wait_beat(1, 20, 3000, "first clk reset");
+    wait_beat(1, 20, lane_cycles(3000), "first clk reset");
     reg_expect(table_address(0, 1, 0), 32'h0, "table read while running");
     reg_expect(ERROR, 32'h1, "TABLE_BUSY before the clk reset");
     sink_mode = SINK_HIGH;
@@ -1058,12 +1242,56 @@ module tb_staurolite_tq;
     restart_after_clk_reset("a one-cycle clk reset during sample beats");
 
     // at a decision beat
-    wait_beat(1, 0, 3000, "third clk reset");
+    wait_beat(1, 0, lane_cycles(3000), "third clk reset");
     wait (lvl_valid === 1'b1);
     off_edge(0.45);
     pulse_clk_reset(3.3);
     restart_after_clk_reset("a clk reset at a decision beat");
+
+    // phase sweep with lvl_ready high, so that cycles count from the event
+    sink_mode = SINK_HIGH;
+    for (int round = 0; round < 12; round++)
+      reset_sweep_round(round % 3, round / 3, 12 + 4 * round);
     finish_run();
+  endtask
+
+  // rst_n falls k cycles after an event edge, so the domain enters reset two
+  // edges later: at region 2's header (input and row pass, with region 1 in its
+  // last splits), in region 1's column pass, quantizer and estimator, and at
+  // region 1's decision beat (output, with region 2 in its row pass)
+  task automatic reset_sweep_round(input int position, input int offset, input int first_region);
+    longint fall_edge;
+    string label;
+    if (source_queue.size() < 4)
+      queue_regions(first_region, 4);
+    case (position)
+      0: begin
+        wait (headers_since_reset >= 3);
+        fall_edge = header_edge[2] + offset;
+        label = "rst_n falls at header edge of region 2 + k";
+      end
+      1: begin
+        wait (headers_since_reset >= 2);
+        fall_edge = header_edge[1] + lane_cycles(320) + offset;
+        label = $sformatf("rst_n falls at header edge of region 1 + %0d + k", lane_cycles(320));
+      end
+      default: begin
+        wait (decisions_since_reset >= 2);
+        fall_edge = decision_edge[1] + offset;
+        label = "rst_n falls at decision edge of region 1 + k";
+      end
+    endcase
+    wait (edge_count >= fall_edge);
+    if (edge_count != fall_edge)
+      fail($sformatf("%s, k = %0d: edge %0d already passed", label, offset, fall_edge));
+    if (regions_received < 1)
+      fail($sformatf("%s, k = %0d: no region came out since the last reset", label, offset));
+    #(clk_period_ns * (0.3 + 0.2 * position));
+    $display("%s, k = %0d: falls after edge %0d, regions out since the last reset: %0d", label,
+             offset, fall_edge, regions_received);
+    sweep_note(label, offset);
+    pulse_clk_reset(1.2 + 0.9 * offset);
+    restart_after_clk_reset($sformatf("%s, k = %0d", label, offset));
   endtask
 
   task automatic run_reset_reg();
@@ -1075,7 +1303,7 @@ module tb_staurolite_tq;
     queue_regions(0, 10);
 
     for (int round = 0; round < 4; round++) begin
-      wait_received(2 * round + 1, 4000, "reg_clk reset");
+      wait_received(2 * round + 1, lane_cycles(4000), "reg_clk reset");
 
       // a read in flight when the pin falls
       reg_start(1'b0, REGIONS, 32'h0);
@@ -1101,17 +1329,23 @@ module tb_staurolite_tq;
     report_region_cycles(1'b0);
   endtask
 
-  // A pulse shorter than a cycle while a refused beat holds the engine
+  // A pulse shorter than a cycle while a refused beat holds the engine. The
+  // stall starts 8 + 17 k cycles after region 1's decision beat, at offset k
+  // modulo 4.
   task automatic run_reset_stall();
+    longint stall_edge;
     source_mode = SOURCE_FULL;
     sink_mode = SINK_HIGH;
     reg_write_word(CONTROL, 32'h1);
-    queue_regions(0, 10);
+    queue_regions(0, 16);
 
-    for (int round = 0; round < 3; round++) begin
-      wait_beat(1, 7 + 20 * round, 3000, "stalled reset");
+    for (int round = 0; round < 4; round++) begin
+      wait (decisions_since_reset >= 2);
+      stall_edge = decision_edge[1] + 8 + 17 * round;
+      plan_stall(stall_edge, round,
+                 "lvl_ready low from decision edge of region 1 + 8 + 17 k, reset in the stall");
+      wait (edge_count >= stall_edge - 1);
       sink_mode = SINK_LOW;
-      wait (lvl_valid === 1'b1);
       wait_clk(2 + round);
       off_edge(0.2 + 0.2 * round);
       pulse_clk_reset(0.15 + 0.1 * round);
@@ -1239,6 +1473,8 @@ module tb_staurolite_tq;
         report_region_cycles(1'b0);
       end
       "stall_runs": begin
+        decision_sweep_first = 16;
+        decision_sweep_last = 23;
         run_stream(SOURCE_FULL, SINK_RUNS);
         report_region_cycles(1'b0);
       end
@@ -1252,7 +1488,7 @@ module tb_staurolite_tq;
         report_latency(1'b0);
         report_region_cycles(1'b0);
       end
-      "masks": run_stream(SOURCE_GAPS, SINK_RANDOM);
+      "masks": run_masks();
       "registers": run_registers();
       "reset_clk": run_reset_clk();
       "reset_reg": run_reset_reg();
@@ -1261,6 +1497,7 @@ module tb_staurolite_tq;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
+    report_sweeps();
     $display("%0d regions received, %0d clk cycles, %0d stalled", regions_received_total, edge_count,
              stalled_edges);
     if (error_count > 0)
@@ -1270,17 +1507,21 @@ module tb_staurolite_tq;
     $finish;
   end
 
-  // Watchdogs
+  // Watchdogs, 200 us and 20,000 quiet cycles at four lanes. The lane count is
+  // read from ID in the first microsecond, long before either can expire.
   initial begin
     wait (settings_ready);
     #(200_000.0);
-    $display("BENCH FAIL: watchdog, run still going after 200 us");
+    if (lanes < 4)
+      #(200_000.0 * (4.0 / real'(lanes) - 1.0));
+    $display("BENCH FAIL: watchdog, run still going after %0d us", lane_cycles(200));
     $finish;
   end
 
   always @(posedge clk) begin
-    if (clk_judging && quiet_edges > 20000) begin
-      $display("BENCH FAIL: watchdog, no transfer for 20000 cycles at edge %0d", edge_count);
+    if (clk_judging && quiet_edges > lane_cycles(20000)) begin
+      $display("BENCH FAIL: watchdog, no transfer for %0d cycles at edge %0d", lane_cycles(20000),
+               edge_count);
       $finish;
     end
   end
