@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Landing checks: model, bench, coverage and mutants beside synthesis, floorplan and global placement
+# Landing checks: model, bench at both lane counts, coverage and mutants beside synthesis, floorplan and global placement
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -30,6 +30,7 @@ function_job=$!
 
 step model_selftest python3 model/test_tq_model.py
 step cases_current python3 model/gen_cases.py --check
+step bench_lanes4 make bench-lanes4
 step reset_x make reset-x
 step reset_x_bad make reset-x-bad
 step flow_global_place make global-place
