@@ -45,7 +45,9 @@ falling edge, so it never races the design, also in a zero-delay netlist.
 Every run starts the same way:
 
 #. ``rst_n`` and ``reg_rst_n`` fall off the clock edges and are released apart.
-#. ``ID`` is read and must be 0x5451_0004. Its low byte gives the lane count.
+#. ``ID`` is read and must be 0x5451_0002 or 0x5451_0004. Its low byte gives the lane
+   count (``lanes``), and any other value ends the run. Every limit and wait below that
+   depends on the region period is given at four lanes and stretched by 4 / ``lanes``.
 #. Both rate tables are written through the register port, low half then high half of
    each entry, and twelve entries are read back and compared.
 
@@ -74,7 +76,8 @@ drives ``lvl_ready`` in one of these patterns:
      - region ``r`` (0 to 15) gets low runs of 1, 2, 3 or 13 cycles (``r mod 4``). In
        regions 0 to 3 a run starts at every one of the 65 output positions. In regions
        4 to 15 it starts at every third position, from offset 0, 1 or 2, so the engine
-       runs freely between two stalls. Later regions see ``lvl_ready`` high.
+       runs freely between two stalls. Regions 16 to 23 get the single stalls of the
+       decision sweep (below), and later regions see ``lvl_ready`` high.
 
 The register master obeys the request rules of :doc:`interface`. It keeps the request
 fields stable until ``reg_ack`` and then drops ``reg_req`` or presents the next request
@@ -118,8 +121,12 @@ Checks in every run
      - ``res_ready``, ``lvl_valid`` and ``reg_ack`` are never unknown once reset has
        acted. Nothing is judged before the first reset, because a netlist starts from a
        random state.
+   * - sweep points
+     - a planned stall must meet a level beat on offer, and a planned source gap must
+       find the source idle, so a sweep cannot pass without taking place
    * - watchdogs
-     - a run fails after 20,000 cycles without a transfer or an ack, and after 200 us
+     - a run fails after 20,000 x 4 / ``lanes`` cycles without a transfer or an ack, and
+       after 200 x 4 / ``lanes`` us
 
 The bench passes when its last line is ``BENCH PASS``. It prints ``BENCH FAIL`` with
 the reason for every error and stops after eight.
@@ -157,7 +164,8 @@ Runs
      - workload
      - every cycle
      - runs
-     - stalls of 1, 2, 3 and 13 cycles at every output position
+     - stalls of 1, 2, 3 and 13 cycles at every output position, then the decision sweep
+       of single stalls at offsets 0 to 3
    * - ``+test=alternating``
      - alternating
      - every cycle
@@ -172,9 +180,11 @@ Runs
        full rate
    * - ``+test=masks``
      - masks
-     - gaps
-     - random
-     - every mask 0 to 15 and exactly tied costs
+     - every cycle, then gaps
+     - high, then random
+     - every mask 0 to 15 and exactly tied costs. Regions 1 to 8 are held back for the
+       header sweep of stalls and source gaps at offsets 0 to 3, and the rest of the case
+       runs at random rates.
    * - ``+test=registers``
      - workload
      - gaps
@@ -183,9 +193,10 @@ Runs
    * - ``+test=reset_clk``
      - workload
      - every cycle
-     - random
+     - random, then high
      - three ``rst_n`` pulses alone in mid-traffic: during level beats (6 cycles), during
-       sample beats (1 cycle) and at a decision beat (3.3 cycles)
+       sample beats (1 cycle) and at a decision beat (3.3 cycles). Then the reset sweep,
+       twelve pulses at offsets 0 to 3 from three events.
    * - ``+test=reset_reg``
      - workload
      - every cycle
@@ -196,7 +207,8 @@ Runs
      - workload
      - every cycle
      - low, then high
-     - ``rst_n`` pulses of 0.15 to 0.35 cycles while a refused beat holds the engine
+     - four ``rst_n`` pulses of 0.15 to 0.45 cycles while a refused beat holds the
+       engine, the stall starting at offsets 0 to 3 modulo 4 from a decision beat
    * - ``+test=reset_ack``
      - workload
      - every cycle
@@ -245,7 +257,7 @@ it, fails. The rate tables are not reloaded, so they must survive the reset.
 
 ``reset_reg`` presents a read of ``CONTROL`` in the first ``reg_clk`` cycle after each
 ``reg_clk`` reset ends. It must return 1, and the streams must stay bit-exact and keep
-the 256-cycle region period throughout.
+the region period throughout.
 
 ``reset_ack`` starts a write of 1 to ``CONTROL`` and drops ``rst_n`` 0.4 to 21.3 ns
 later for 3.3 to 8.1 cycles, in thirteen rounds. An ack that arrives before the reset
@@ -253,6 +265,72 @@ or in the first two ``reg_clk`` cycles after ``rst_n`` falls may have been undon
 (:doc:`interface`, "Resets"), so the bench writes ``ENABLE`` again then. Any other ack
 must wait until the ``clk`` domain has left reset, and ``CONTROL`` must then read 1.
 The last round has regions waiting, which must come out bit-exact.
+
+Phase sweeps
+~~~~~~~~~~~~
+
+At two lanes every unit from the row pass to the estimator takes or makes a memory word
+over two cycles, its phases, and a stall can fall between them. The phases cannot be
+seen at the ports, but the schedule is fixed in unstalled cycles. So a stall, source gap
+or reset placed ``k`` cycles after a port event, for four consecutive ``k``, meets every
+unit that is busy at that point in each phase twice, whatever the unit's own phase
+offset to the event. The events are the edge that takes a region's header and the edge
+that takes its decision beat. At four lanes a word takes one cycle, and the sweeps only
+add positions.
+
+A refused level beat holds the whole engine, so a ``lvl_ready`` stall reaches every unit
+at once, but only while a level beat is offered. With one region per 512 cycles and a
+latency near 660 cycles, a region's output (the 65 cycles after its decision beat)
+overlaps the next region's row pass and the column pass, secondary transform, quantizer
+and estimator of its first split. A held region, whose header the source offers only
+once the previous region's decision beat has been taken, enters an idle engine, so its
+input and the row pass of split 0 run during that output.
+
+Source gaps reach the input and, through the row pass's wait for residual words, the row
+pass. A 1-cycle gap right after the header meets the row pass as it follows the arrival
+of the first words. A 48-cycle gap from the region's 32nd cycle lets the row pass catch
+up, so it waits and resumes at a cycle that moves with ``k``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - Run
+     - Sweep
+     - Points (``k`` = 0 to 3)
+   * - ``stall_runs``
+     - decision sweep
+     - regions 16 to 23, ``k = r mod 4``: single-cycle stalls at the edges ``D + 1 + k``,
+       ``D + 17 + k``, ``D + 33 + k`` and ``D + 49 + k`` after the decision edge ``D``,
+       32 stalls
+   * - ``masks``
+     - header sweep
+     - held regions 1 to 4 (``k = r - 1``): single-cycle stalls at ``H + 1 + k``,
+       ``H + 17 + k``, ``H + 33 + k`` and ``H + 49 + k`` after the header edge ``H``.
+       Held regions 5 to 8 (``k = r - 5``): ``res_valid`` low at ``H + 1 + k`` for one
+       cycle and from ``H + 32 + k`` for 48 cycles
+   * - ``reset_clk``
+     - reset sweep
+     - ``rst_n`` falls a fraction of a cycle after edge ``H2 + k`` (header of region 2
+       since the last reset: its input, with region 1 in its last splits),
+       ``H1 + 320 x 4 / lanes + k`` (region 1's column pass of split 3, secondary,
+       quantizer and estimator, with region 2 in its row pass) and ``D1 + k`` (region 1's
+       decision beat: output, with region 2 in its row and column passes), 12 pulses of
+       1.2 to 3.9 cycles with ``lvl_ready`` high
+   * - ``reset_stall``
+     - stalled reset sweep
+     - ``lvl_ready`` low from ``D1 + 8 + 17 k`` (offset ``k`` modulo 4), and a pulse of
+       0.15 + 0.1 ``k`` cycles while the engine is held
+
+The domain enters reset at the second edge after ``rst_n`` falls, so the resets of the
+reset sweep act at ``k + 2`` cycles from their event. Each of them is checked like the
+other ``clk`` resets above. A round also fails when no region has come out since the
+previous reset, so every reset is followed by bit-exact output before the next one, and
+the last by the regions that end the run. Each run prints one line per sweep, for
+example::
+
+   SWEEP lvl_ready low at decision edge + 17 + k: k = 0 1 2 3, 8 points
+   SWEEP rst_n falls at header edge of region 2 + k: k = 0 1 2 3, 4 points
 
 Figures
 -------
@@ -270,12 +348,13 @@ Figures
    * - ``region_cycles``
      - workload
      - edges from the first to the last decision beat taken, less the stalled edges
-       among them, divided by the regions after the first. Limit 256 x 4 / ``lanes``.
+       among them, divided by the regions after the first. Limit 256 x 4 / ``lanes``
+       (512 at two lanes).
    * - ``latency_cycles``
      - latency
      - worst over the regions of the edge that takes the first level beat (the beat after
        the decision beat) less the edge that takes the last sample beat. Limit 360 x 4 /
-       ``lanes``.
+       ``lanes`` (720 at two lanes).
    * - ``workload_start_ns``
      - workload
      - time of the first header taken, for the power window
@@ -287,9 +366,9 @@ A stalled edge is one at which ``lvl_valid`` is high and ``lvl_ready`` low. The 
 also counts the unstalled edges on their own and fails unless the two add up to the
 edges between the decision beats. We measure the period between decision beats rather
 than from the first header to the last level beat, because that span also holds one
-region's input, latency and output. In ``+test=workload`` (seed 1) that is 439 cycles,
-which would add 19 cycles to each of its 23 intervals and give 275 for a design that
-keeps the 256-cycle period exactly.
+region's input, latency and output. In ``+test=workload`` (seed 1) at four lanes that is
+439 cycles, which would add 19 cycles to each of its 23 intervals and give 275 for a
+design that keeps the 256-cycle period exactly.
 
 Design review coverage
 ----------------------
@@ -337,6 +416,97 @@ runs table. By hand, from the project's root::
 
 ``+seed=N`` changes the random ``lvl_ready`` pattern and source gaps, and ``+case=NAME``
 runs a test on another case folder.
+
+Sign-off runs the bench at the RTL's default lane count only. ``make bench-lanes4`` runs
+it at the other legal count. It builds the files of ``design.json`` and the bench with
+Verilator under ``build/bench_lanes4``, with ``+define+TQ_LANES=4`` and the timescale
+1ns/1ps, and runs every ``plusargs`` entry of ``design.json`` with ``+period_ns=1.0``.
+It prints each run's wall time and last line, and fails unless every run's last line
+is ``BENCH PASS``. Verilator's own closing lines, which begin with a dash, are left out.
+CI runs it as a step of its own.
+
+Both ran on commit ``79fc060``, whose RTL is still the four-lane design, so every run
+below is at four lanes. The sign-off times are Verilator's wall times in
+``signoff run signoff/staurolite_tq.toml --only design,bench -j 4`` (bench check PASS,
+12 of 12 runs, ``rtl_simulation_s`` 18.7), and the others come from
+``make bench-lanes4`` (12 of 12 ``BENCH PASS``). The
+machine was shared with other jobs, so the times are a guide only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 22 22
+
+   * - Run
+     - ``clk`` cycles
+     - Sign-off (s)
+     - ``bench-lanes4`` (s)
+   * - ``workload``
+     - 21,564
+     - 1.40
+     - 0.98
+   * - ``latency``
+     - 20,727
+     - 1.40
+     - 0.75
+   * - ``stall_toggle``
+     - 22,289
+     - 1.87
+     - 1.05
+   * - ``stall_runs``
+     - 23,232
+     - 1.40
+     - 1.15
+   * - ``alternating``
+     - 17,657
+     - 1.18
+     - 1.13
+   * - ``extremes``
+     - 19,192
+     - 1.24
+     - 0.86
+   * - ``masks``
+     - 25,313
+     - 2.11
+     - 1.12
+   * - ``registers``
+     - 33,428
+     - 2.39
+     - 2.10
+   * - ``reset_clk``
+     - 26,480
+     - 1.88
+     - 1.79
+   * - ``reset_reg``
+     - 17,488
+     - 1.23
+     - 0.57
+   * - ``reset_stall``
+     - 18,909
+     - 1.41
+     - 1.24
+   * - ``reset_ack``
+     - 16,488
+     - 1.51
+     - 0.76
+   * - total
+     - 262,767
+     - 19.0
+     - 13.5
+
+About 14,000 cycles of every run go to loading the rate tables through the register
+port, which does not depend on the lane count. The rest of each run takes twice as many
+cycles at two lanes.
+
+The target was also run on a copy of commit ``79fc060`` outside the repository, with
+bit 0 of region 1, beat 34 flipped in ``tests/cases/workload/expect.hex``. Every run
+that reaches that beat failed on it, for example ``workload``::
+
+   BENCH FAIL: 14799000 ps: case workload region 1 (case region 1) beat 34: expected 0001000000010001, got 0001000000010000
+   BENCH FAIL: 1 errors
+
+Eight runs failed and the target ended with "bench-lanes4: 8 runs failed" and an error
+exit. ``alternating``, ``extremes`` and ``masks`` use other cases, and ``reset_stall``
+resets the engine before that beat, so those four passed.
 
 Coverage and mutants
 --------------------
@@ -474,7 +644,10 @@ Not covered
 -----------
 
 The bench cannot see inside the design, so transpose ownership is checked only by the
-RTL's own assertion. Clock-domain crossings are simulated without metastability, and
+RTL's own assertion. The phase sweeps place their stalls, gaps and resets against port
+events, and which phase each unit was in follows from the fixed schedule rather than
+being seen. Up to commit ``79fc060`` they have run only on the four-lane RTL, where a
+word takes one cycle. Clock-domain crossings are simulated without metastability, and
 sub-cycle reset pulses are applied only at the phases listed above. Scan shift is
 simulated only by the flush above, which checks the chains' order and length, not
 capture.
