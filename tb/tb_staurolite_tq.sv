@@ -978,6 +978,7 @@ module tb_staurolite_tq;
     if (id[31:8] !== ID_PREFIX || !(id[7:0] inside {8'd2, 8'd4})) begin
       fail($sformatf("ID reads %08h, expected 54510002 or 54510004", id));
       $finish;
+      wait (0);
     end
     id_value = id;
     lanes = int'(id[7:0]);
