@@ -1364,8 +1364,24 @@ module tb_staurolite_tq;
     logic [31:0] data;
     bit acknowledged;
     realtime fall_time;
+    logic [63:0] written;
     source_mode = SOURCE_FULL;
     sink_mode = SINK_RANDOM;
+
+    // Table rounds: the high half waits for its ack while rst_n pulses, and the entry
+    // must come out whole, whether the write was made before the reset or after it
+    for (int round = 0; round < 4; round++) begin
+      written = {32'h1357_9bdf ^ 32'(round), 32'h2468_ace0 ^ 32'(round)};
+      reg_write_word(table_address(round % 2, 40 + round, 0), written[31:0]);
+      reg_start(1'b1, table_address(round % 2, 40 + round, 1), written[63:32]);
+      wait (master_busy);
+      #(0.4 + 3.1 * round);
+      pulse_clk_reset(2.2 + 0.6 * round);
+      reg_finish(data, acknowledged);
+      wait_clk_reset_exit();
+      expect_entry(round % 2, 40 + round, written, $sformatf("table round %0d", round));
+      write_entry(round % 2, 40 + round, tables[128 * (round % 2) + 40 + round]);
+    end
 
     for (int round = 0; round < 13; round++) begin
       if (round == 12)
