@@ -564,12 +564,14 @@ chip grid's pitch, with the M9 straps as the block's supply pins. Signals stay o
 M7. The IR-drop figure is the block's own, from its M9 pins, and the whole 3% is this
 level's share.
 
-Each SRAM's supply pins are M4 bars, which the grid reaches where the core's M5 straps
-(0.12 um wide, one pair every 5.4 um) cross them. That is too few cuts for a macro's
-stated 2 mW: run r04 read 3.54% on VDD at the 64x64 SRAMs against 1.6% for any standard
-cell. A trial with a macro grid of M5 straps every 1.08 um over each SRAM, joined to M4
-and M6, read 2.01% on VDD and 1.83% on VSS. Those straps belong in ``flow/pdn.tcl``
-at the next full rebuild.
+Each SRAM's supply pins are M4 bars, which the grid reaches only where an M5 strap
+crosses them. The core's M5 straps (0.12 um wide, one pair every 5.4 um) give too few
+cuts for a macro's stated 2 mW: run r04 read 3.54% on VDD at the 64x64 SRAMs against
+1.6% for any standard cell. Each SRAM therefore has a macro grid of its own, with M5
+straps of the same width in pairs every 1.08 um, joined to the M4 bars below and to the
+core's M6 straps above. On the routed database of r04 that grid read 2.01% on VDD and
+1.83% on VSS. The floorplan stage checks that both rails are connected from the M9 pins
+down to every SRAM.
 
 Threshold voltages
 ------------------

@@ -29,8 +29,15 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM supply pins are M4 bars, reached from the M5 straps above them
+# SRAM straps. The macros' M4 supply bars get a V4 cut only where an M5 strap
+# crosses them, so each SRAM gets its own M5 pair every 1.08 um, tied up to M6.
 define_pdn_grid -name sram -macro -cells $macro_masters -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -pitch 1.08 -offset 0.3 -spacing 0.42
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
+
+# Each rail in one piece, from its M9 pins down to every SRAM bar
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
