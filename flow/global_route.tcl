@@ -23,7 +23,10 @@ set_wire_rc -clock -layer M5
 
 # Global route. M8 and M9 stay out of the layer range, and congestion stops the run.
 set_thread_count $place_threads
-set_global_routing_layer_adjustment $signal_layers 0.25
+# M2 and M3 keep more room free, since the detailed router otherwise starts with most of its markers there.
+set_global_routing_layer_adjustment M2 0.50
+set_global_routing_layer_adjustment M3 0.40
+set_global_routing_layer_adjustment M4-M7 0.20
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/route_congestion.rpt -verbose
 estimate_parasitics -global_routing
