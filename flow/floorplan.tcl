@@ -23,20 +23,21 @@ set core_outline [list $core_low $core_low $core_high $core_low $core_high $inne
 initialize_floorplan -site $site_name -die_area $die_outline -core_area $core_outline
 source $platform_dir/openRoad/make_tracks.tcl
 
-# The box that the synthesized cells and macros would fill to the target, for the log.
-# The L core is (box - 2 margin)^2 less (notch fraction x box)^2.
+# Utilization of the L core as drawn, and the box_size that would give the target.
+# Solved from (box - 2 margin)^2 - (notch fraction x box)^2 = synthesized area / target.
 set synth_area 0.0
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     set synth_area [expr {$synth_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set core_area [expr {($box - 2 * $core_margin) ** 2 - ($notch_fraction * $box) ** 2}]
+set core_area [expr {($core_high - $core_low) ** 2 - ($core_high - $inner) ** 2}]
 set needed [expr {$synth_area / ($utilization_target / 100.0)}]
 set shrink [expr {1.0 - $notch_fraction ** 2}]
 set target_box [expr {(4 * $core_margin + sqrt(16 * $core_margin ** 2 - 4 * $shrink * (4 * $core_margin ** 2 - $needed))) \
     / (2 * $shrink)}]
-puts [format "floorplan: synthesized area %.0f um2 fills %.1f%% of the %.0f um2 L core, and a %.2f um box would give %d%%" \
+puts [format "floorplan: box %.2f um (box_size %.2f), notch %.2f um square" $box $box_size [expr {$box - $notch}]]
+puts [format "floorplan: synthesized area %.0f um2 fills %.1f%% of the %.0f um2 L core, and box_size %.2f would give %d%%" \
     $synth_area [expr {100 * $synth_area / $core_area}] $core_area $target_box $utilization_target]
 
 source [file dirname [info script]]/scan_swap.tcl

@@ -53,12 +53,13 @@ place_along [concat lvl_valid [bus lvl_data 63 32]] notch_west [expr {$notch + 1
 place_along [concat reg_clk reg_rst_n reg_req reg_write [bus reg_addr 9 0] [bus reg_wdata 31 0] scan_in\[7\] scan_out\[7\]] south 4.0 $pin_pitch
 place_along [concat reg_ack [bus reg_rdata 31 0]] west 4.0 $pin_pitch
 
-# Scan: north edge of the west arm, away from the streams
+# Scan: north edge of the west arm, centred on it, away from the streams
 set names [list scan_en test_mode]
 for {set chain 0} {$chain < 7} {incr chain} {
     lappend names scan_in\[$chain\] scan_out\[$chain\]
 }
-place_along $names north 20.0 4.32
+set pitch 4.32
+place_along $names north [expr {$notch / 2 - $pitch * ([llength $names] - 1) / 2}] $pitch
 
 # Every port has a pin
 foreach bterm [[ord::get_db_block] getBTerms] {
