@@ -128,7 +128,8 @@ named by their plusargs (see :doc:`verification`).
        than the other reading and ``res_ready`` rises at a cycle the ports cannot tell.
      - medium
      - One rule, counted in reads (56 words of split 3 read at two lanes, 48 at four),
-       stated in the interface, and the latency row that follows from it (97 cycles).
+       stated in the interface, and the latency row that follows from it (93 cycles as
+       measured, against 87 for an exact 16).
      - ``test=latency`` (``FIGURE latency_cycles`` against 720)
    * - R15
      - ``ID`` read 0x5451_0004, four lanes, in a 2-lane build.
@@ -165,7 +166,7 @@ named by their plusargs (see :doc:`verification`).
    * - R20
      - The first latency row read 91 cycles where the plan's own steps give 87.
      - low
-     - Corrected, then raised to 97 by R14.
+     - Corrected, and 93 as measured with the rule of R14.
      - ``test=latency``
    * - R21
      - The header-slot margins were given as 150 and 300 cycles, where the plan's own

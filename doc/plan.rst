@@ -249,45 +249,56 @@ estimate. It takes one region every 512 cycles and must send a region's first le
 within 720 cycles of its last residual sample. The 4-lane build stays legal and passes
 the testbench.
 
-.. list-table:: Cell estimate by unit at two lanes, from the 4-lane count of run r01
+.. list-table:: Cells by unit: the 4-lane count of run r01, the 2-lane estimate made from it, and the first synthesis at two lanes (run r05)
    :header-rows: 1
-   :widths: 24 16 16 44
+   :widths: 22 13 13 13 39
 
    * - Unit
      - r01, 4 lanes
-     - 2 lanes
+     - estimate
+     - r05, 2 lanes
      - What scales
    * - ``row_xform``
      - 15,383
      - 9,400
+     - 9,771
      - four lanes of about 3,000 cells become two
    * - ``col_xform``
      - 27,165
      - 19,600
+     - 19,224
      - two lanes of about 3,800 cells go, the 2,048-bit strip ring stays
    * - ``quant``
      - 18,471
      - 9,900
+     - 9,745
      - two of the four quantizer lanes, and a 32-bit register of the first phase's levels
    * - ``sec_xform``
      - 9,069
      - 5,700
-     - two of the four secondary lanes; the delay line keeps its bits (twice as deep, half as wide)
+     - 5,832
+     - two of the four secondary lanes; the delay line keeps its bits (deeper, half as wide)
    * - ``rd_est``
      - 6,246
      - 5,500
+     - 5,595
      - two magnitude bins and rate adders instead of four
    * - other units and SRAM wrappers
      - 4,439
      - 4,439
+     - 4,436
      - unchanged (9 cells of the top level among them)
    * - total
      - 80,773
      - 54,500
+     - 54,603
      -
 
-The estimate is 14% over the 48,000 of the requirements. It is corrected from the first
-synthesis at two lanes.
+The first synthesis at two lanes counts 54,603 cells, within 0.2% of the estimate and
+14% over the 48,000 of the requirements. The remaining excess is in the column pass,
+whose strip ring and its read multiplexers do not scale with the lanes, and in the
+quantizer's multipliers. The function is neither padded nor cut, and 54,603 replaces
+48,000 as the estimate that the floorplan and the power figures start from.
 
 .. list-table::
    :header-rows: 1
@@ -415,7 +426,7 @@ Secondary transform, quantizer and estimator
 These follow the column engine as one stream of phases, each with its region parity,
 split, word index and phase. The two phases of a word come in order, and inside a strip
 in consecutive cycles. The secondary transform delays every phase by the same number of
-cycles. For the first group of an intra TU it holds phase 0 of each column, and once
+cycles, 11 at two lanes and 7 at four. For the first group of an intra TU it holds phase 0 of each column, and once
 phase 1 is in, its two lanes make the column's four vertical results in two cycles,
 rows 0 and 1 first. After the fourth column they make the horizontal results, one
 phase of one output column a cycle, and put them back in their places in the stream.
@@ -526,17 +537,17 @@ cycle. The limit is 360 cycles at four lanes and 720 at two. The steps at two la
      - 4 lanes
    * - row engine behind the arrival of split 0 (admission rule, 128 cycles of lane work
        for 64 cycles of arrival), and its 7-cycle pipeline
-     - 97
+     - 93
      - 23
    * - row passes of splits 1 to 3
      - 384
      - 192
    * - column pass of split 3, from its last transpose write to its last output phase
        (one 16-word strip landed, 128 cycles of lanes, 6-cycle lanes)
-     - 166
+     - 165
      - 86
-   * - secondary transform (13 and 7), quantizer (6) and estimator (5)
-     - 24
+   * - secondary transform (11 and 7), quantizer (6) and estimator (5)
+     - 22
      - 18
    * - compare and decision beat
      - 3
@@ -545,14 +556,14 @@ cycle. The limit is 360 cycles at four lanes and 720 at two. The steps at two la
      - 3
      - 3
    * - total
-     - 677
+     - 670
      - 325
    * - margin
-     - 43
+     - 50
      - 35
 
-At four lanes the testbench's ``latency`` run measured 325 cycles (commit ``bc3eb5d``),
-the total of this table. The 2-lane column is an estimate until the same run measures it.
+The testbench's ``latency`` run measures 670 cycles at two lanes (run r05) and
+325 at four (commit ``bc3eb5d``), the totals of this table.
 
 The row engine can only follow the arrival of split 0 if the region is not taken earlier
 than it can be worked on. Otherwise the last beat arrives early and its latency grows by
@@ -561,8 +572,8 @@ is near the end of the regions it has, and the residual ping-pong covers that ov
 The rule is counted in reads: a header can be taken once the row engine has read 56 of
 the 64 words of split 3 at two lanes, or 48 at four. At four lanes that leaves
 16 cycles of lane work. At two lanes it leaves up to 26, because the five-word row
-buffer runs ahead of the lanes, which adds up to 10 cycles to the first row of the table
-(97 rather than 87). With that rule the row engine never waits for data while the
+buffer runs ahead of the lanes, which is why the first row of the table is 93 cycles
+and not the 87 that an exact 16 would give. With that rule the row engine never waits for data while the
 source keeps up, so the period stays at 512 cycles (256 at four lanes). At two lanes the
 source is faster than the row engine, so the last beat arrives about 90 cycles before
 split 0 is done.

@@ -517,7 +517,9 @@ passed both checks: coverage over 90% of lines and branches, and the mutant bars
 commit ``2de8b88`` (``make ci`` on a clean clone) both checks passed again and three
 survived: 21, 28 (the same change as 27 below, renumbered by the draw) and 97. Both full
 sign-off runs of run r04 passed coverage and mutants again, with the same three
-survivors.
+survivors. At two lanes (``signoff run ... --only lock,design,bench,coverage,mutants``,
+run r05) both checks passed and four survived: 19, 21, 28 and 98 (97 before, renumbered
+by the draw).
 
 .. list-table::
    :header-rows: 1
@@ -541,10 +543,17 @@ survivors.
      - No test reaches it. Bits 63:32 of table 1 are not used by the estimator, and
        register reads of the table take the word in the cycle after the read, never the
        held copy.
-   * - 97
+   * - 97, 98
      - the split-done parity register loaded on every write but the last
      - No test reaches it. Every write of a split belongs to one region, so the parity is
        the same whichever write loads it.
+   * - 19
+     - the negative flag of the quantizer scale's Booth digits set also for a digit of
+       -0 (bits 111)
+     - No test reaches it. The multiplier negates a row exactly, as the inverted multiple
+       plus one, so a zero multiple gives zero whether it is negated or not. The flag
+       feeds nothing but the multipliers. The proof did not finish in the check's minute
+       on the quantizer's multiplier.
 
 Scan flush
 ----------
