@@ -1,8 +1,10 @@
-// Quantizer: four lanes of deadzone quantization, reconstruction and squared error. Every
-// word takes six cycles, with the header fields taken from the slot of its own region.
-// The levels go to the candidate store of the region and, with the summed error, to the
-// estimator.
-module quant (
+// Quantizer: LANES lanes of deadzone quantization, reconstruction and squared error. Every
+// half-word takes six cycles, with the header fields taken from the slot of its own region.
+// The levels and their summed error go to the estimator, and each word of levels is
+// written to the candidate store of its region at its last phase.
+module quant
+  import tq_pkg::*;
+(
   input  logic clk,
   input  logic rst,
   input  logic run,
@@ -17,7 +19,8 @@ module quant (
   input  logic sv_parity,
   input  logic [1:0] sv_split,
   input  logic [5:0] sv_index,
-  input  logic [63:0] sv_data,
+  input  logic sv_phase,
+  input  logic [16*LANES-1:0] sv_data,
   output logic [1:0] cand_wr_en,
   output logic [7:0] cand_wr_addr,
   output logic [63:0] cand_wr_data,
@@ -25,7 +28,8 @@ module quant (
   output logic qv_parity,
   output logic [1:0] qv_split,
   output logic [5:0] qv_index,
-  output logic [63:0] qv_level,
+  output logic qv_phase,
+  output logic [16*LANES-1:0] qv_level,
   output logic [31:0] qv_dist
 );
 
@@ -73,9 +77,9 @@ module quant (
     end
   end
 
-  // Word tags through stages 1 to 5, {parity, split, index}
+  // Tags through stages 1 to 5, {parity, split, index, phase}
   logic [4:0] valid_stage;
-  logic [4:0][8:0] tag_stage;
+  logic [4:0][9:0] tag_stage;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -86,7 +90,7 @@ module quant (
   end
 
   always_ff @(posedge gated_clk) begin
-    tag_stage <= {tag_stage[3:0], sv_parity, sv_split, sv_index};
+    tag_stage <= {tag_stage[3:0], sv_parity, sv_split, sv_index, sv_phase};
   end
 
   // Split and slot fields of the word in stage 2
@@ -96,9 +100,9 @@ module quant (
   logic [4:0] dequant_shift_q2;
   logic [4:0] dequant_shift_q3;
 
-  assign whole_block = tag_stage[0][7:6] == 2'd0;
-  assign intra = intra_slot[tag_stage[0][8]];
-  assign dequant_shift = {1'b0, dqshift_slot[tag_stage[0][8]]} + {4'd0, whole_block};
+  assign whole_block = tag_stage[0][8:7] == 2'd0;
+  assign intra = intra_slot[tag_stage[0][9]];
+  assign dequant_shift = {1'b0, dqshift_slot[tag_stage[0][9]]} + {4'd0, whole_block};
 
   always_ff @(posedge gated_clk) begin
     dequant_shift_q2 <= dequant_shift;
@@ -110,16 +114,16 @@ module quant (
   logic quant_shift_16;
   logic [31:0] half_step;
 
-  assign reconstruct_parity = tag_stage[1][8];
-  assign quant_shift_16 = tag_stage[1][7:6] == 2'd0;
+  assign reconstruct_parity = tag_stage[1][9];
+  assign quant_shift_16 = tag_stage[1][8:7] == 2'd0;
   assign half_step = (32'd1 << dequant_shift_q2) >> 1;
 
   // Lanes
-  logic [3:0][15:0] lane_level;
-  logic [3:0][32:0] lane_square_sum;
-  logic [3:0][32:0] lane_square_carry;
+  logic [LANES-1:0][15:0] lane_level;
+  logic [LANES-1:0][32:0] lane_square_sum;
+  logic [LANES-1:0][32:0] lane_square_carry;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : quant_lanes
+  for (genvar lane = 0; lane < LANES; lane++) begin : quant_lanes
     quant_lane u_lane (
       .clk(clk),
       .gated_clk(gated_clk),
@@ -142,8 +146,8 @@ module quant (
     );
   end
 
-  // Stage 6: sum of the four squared errors
-  logic [7:0][32:0] square_rows;
+  // Stage 6: sum of the squared errors
+  logic [2*LANES-1:0][32:0] square_rows;
   logic [32:0] square_total_sum;
   logic [32:0] square_total_carry;
   logic [32:0] distortion;
@@ -151,7 +155,7 @@ module quant (
   assign square_rows = {lane_square_carry, lane_square_sum};
 
   wallace_tree #(
-    .ROWS(8),
+    .ROWS(2 * LANES),
     .WIDTH(33)
   ) u_square_tree (
     .rows(square_rows),
@@ -178,15 +182,32 @@ module quant (
   end
 
   always_ff @(posedge gated_clk) begin
-    {qv_parity, qv_split, qv_index} <= tag_stage[4];
+    {qv_parity, qv_split, qv_index, qv_phase} <= tag_stage[4];
     qv_level <= lane_level;
     qv_dist <= distortion[31:0];
   end
 
-  // Candidate store write, from the output registers
-  assign cand_wr_en[0] = qv_valid & ~qv_parity & run;
-  assign cand_wr_en[1] = qv_valid & qv_parity & run;
+  // Candidate store write, from the output registers at the word's last phase
+  logic word_done;
+
+  assign word_done = qv_valid & (qv_phase == 1'(PHASES - 1)) & run;
+  assign cand_wr_en[0] = word_done & ~qv_parity;
+  assign cand_wr_en[1] = word_done & qv_parity;
   assign cand_wr_addr = {qv_split, qv_index};
-  assign cand_wr_data = qv_level;
+
+  if (PHASES == 1) begin : whole_word
+    assign cand_wr_data = qv_level;
+  end else begin : split_word
+    // Phase 0 levels wait here for phase 1
+    logic [16*LANES-1:0] level_held;
+
+    always_ff @(posedge gated_clk) begin
+      if (qv_valid && !qv_phase) begin
+        level_held <= qv_level;
+      end
+    end
+
+    assign cand_wr_data = {qv_level, level_held};
+  end
 
 endmodule

@@ -1,10 +1,12 @@
-// Rate and distortion estimator. Table 0 is read at the context of every arriving word and
-// table 1 at the first word of every group, and the word meets its read data one stage
-// later. Word rates are summed per group in carry-save form, a group adds its coded or skip
-// rate at its last word, and after the last word of a split the cost D + lambda x R is
-// formed in two more stages. Table accesses from the register port use the same memory
-// ports while the engine is stopped and idle.
-module rd_est (
+// Rate and distortion estimator. Table 0 is read at the context of every arriving word at its
+// phase 0 and table 1 at the first word of every group, and each half-word meets the read
+// data one stage later. Half-word rates are summed per group in carry-save form, a group
+// adds its coded or skip rate at the last phase of its last word, and after the split's
+// last half-word the cost D + lambda x R is formed in two more stages. Table accesses from
+// the register port use the same memory ports while the engine is stopped and idle.
+module rd_est
+  import tq_pkg::*;
+(
   input  logic clk,
   input  logic rst,
   input  logic run,
@@ -16,7 +18,8 @@ module rd_est (
   input  logic qv_parity,
   input  logic [1:0] qv_split,
   input  logic [5:0] qv_index,
-  input  logic [63:0] qv_level,
+  input  logic qv_phase,
+  input  logic [16*LANES-1:0] qv_level,
   input  logic [31:0] qv_dist,
   input  logic [63:0] rate0_rd_data,
   input  logic [63:0] rate1_rd_data,
@@ -71,8 +74,10 @@ module rd_est (
     end
   end
 
-  // Word position
+  // Half-word position
   logic [1:0] column;
+  logic group_start;
+  logic word_start;
   logic [1:0] group_row;
   logic [1:0] group_column;
   logic [2:0] diagonal;
@@ -84,6 +89,8 @@ module rd_est (
   logic [6:0] context1;
 
   assign column = qv_index[1:0];
+  assign word_start = !qv_phase;
+  assign group_start = column == 2'd0 && word_start;
   assign tu_first_group = (qv_split == 2'd0) ? (qv_index[5:2] == 4'd0) : (qv_index[3:2] == 2'd0);
 
   always_comb begin
@@ -107,7 +114,7 @@ module rd_est (
     if (rst) begin
       group_coded <= 1'b0;
     end else if (qv_valid) begin
-      group_coded <= (column != 2'd0 && group_coded) || word_coded;
+      group_coded <= (!group_start && group_coded) || word_coded;
     end
   end
 
@@ -115,10 +122,10 @@ module rd_est (
   // |l| - 2 comes straight from the two's complement level, without forming |l|. Its
   // leading-zero count gives floor(log2(|l| - 2)), and its low bits give the bins of
   // levels 0, 1 and 2.
-  logic [3:0][1:0] bin;
-  logic [3:0][3:0] exponent;
+  logic [LANES-1:0][1:0] bin;
+  logic [LANES-1:0][3:0] exponent;
 
-  for (genvar lane = 0; lane < 4; lane++) begin : level_bins
+  for (genvar lane = 0; lane < LANES; lane++) begin : level_bins
     logic [15:0] level;
     logic [15:0] above_two;
     logic [3:0] zeros;
@@ -150,10 +157,10 @@ module rd_est (
   // Stage 1 registers
   logic valid_e1;
   logic [1:0] column_e1;
-  logic [3:0][1:0] bin_e1;
-  logic [3:0][3:0] exponent_e1;
+  logic [LANES-1:0][1:0] bin_e1;
+  logic [LANES-1:0][3:0] exponent_e1;
   logic [31:0] dist_e1;
-  logic [8:0] tag_e1;
+  logic [9:0] tag_e1;
   logic coded_e1;
 
   always_ff @(posedge gated_clk) begin
@@ -169,35 +176,43 @@ module rd_est (
     bin_e1 <= bin;
     exponent_e1 <= exponent;
     dist_e1 <= qv_dist;
-    tag_e1 <= {qv_parity, qv_split, qv_index};
-    coded_e1 <= (column != 2'd0 && group_coded) || word_coded;
+    tag_e1 <= {qv_parity, qv_split, qv_index, qv_phase};
+    coded_e1 <= (!group_start && group_coded) || word_coded;
   end
 
-  // Stage 1: rate of the word in carry-save form
+  // Stage 1: rate of the half-word in carry-save form
+  // Phase 1 meets the same table 0 word as phase 0, because the wrapper holds its last read
+  // across the cycles without one.
   logic [5:0] exponent_sum;
-  logic [4:0][26:0] word_rows;
+  logic [LANES:0][26:0] word_rows;
   logic [26:0] word_sum;
   logic [26:0] word_carry;
 
-  assign exponent_sum = {2'd0, exponent_e1[0]} + {2'd0, exponent_e1[1]} + {2'd0, exponent_e1[2]} + {2'd0, exponent_e1[3]};
+  always_comb begin
+    exponent_sum = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      exponent_sum = exponent_sum + {2'd0, exponent_e1[lane]};
+    end
+  end
 
   always_comb begin
-    for (int lane = 0; lane < 4; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       word_rows[lane] = {11'd0, rate0_rd_data[16*bin_e1[lane]+:16]};
     end
-    word_rows[4] = {15'd0, exponent_sum, 6'd0};
+    word_rows[LANES] = {15'd0, exponent_sum, 6'd0};
   end
 
   wallace_tree #(
-    .ROWS(5),
+    .ROWS(LANES + 1),
     .WIDTH(27),
-    .MASK({27'h0000fc0, {4{27'h000ffff}}})
+    .MASK({27'h0000fc0, {LANES{27'h000ffff}}})
   ) u_word_tree (
     .rows(word_rows),
     .reduced({word_carry, word_sum})
   );
 
-  // Table 1 word of the group, read with the group's first word
+  // Table 1 word of the group, read with the group's first word. Phase 1 of that word loads
+  // the held read again.
   logic [15:0] skip_rate;
   logic [15:0] coded_rate;
 
@@ -213,7 +228,7 @@ module rd_est (
   logic [26:0] word_sum_e2;
   logic [26:0] word_carry_e2;
   logic [31:0] dist_e2;
-  logic [8:0] tag_e2;
+  logic [9:0] tag_e2;
   logic coded_e2;
 
   always_ff @(posedge gated_clk) begin
@@ -234,7 +249,10 @@ module rd_est (
 
   // Stage 2: group and split sums
   logic [5:0] index_e2;
+  logic phase_e2;
+  logic group_first;
   logic group_end;
+  logic split_first;
   logic split_first_group;
   logic [26:0] group_sum;
   logic [26:0] group_carry;
@@ -249,8 +267,11 @@ module rd_est (
   logic [37:0] distortion;
   logic [37:0] distortion_next;
 
-  assign index_e2 = tag_e2[5:0];
-  assign group_end = index_e2[1:0] == 2'd3;
+  assign index_e2 = tag_e2[6:1];
+  assign phase_e2 = tag_e2[0];
+  assign group_first = index_e2[1:0] == 2'd0 && !phase_e2;
+  assign group_end = index_e2[1:0] == 2'd3 && phase_e2 == 1'(PHASES - 1);
+  assign split_first = index_e2 == 6'd0 && !phase_e2;
   assign split_first_group = index_e2[5:2] == 4'd0;
   assign group_rows = {group_sum, group_carry, word_sum_e2, word_carry_e2};
 
@@ -264,8 +285,8 @@ module rd_est (
 
   always_ff @(posedge gated_clk) begin
     if (valid_e2) begin
-      group_sum <= (index_e2[1:0] == 2'd0) ? word_sum_e2 : group_next_sum;
-      group_carry <= (index_e2[1:0] == 2'd0) ? word_carry_e2 : group_next_carry;
+      group_sum <= group_first ? word_sum_e2 : group_next_sum;
+      group_carry <= group_first ? word_carry_e2 : group_next_carry;
     end
   end
 
@@ -301,7 +322,7 @@ module rd_est (
   prefix_adder #(
     .WIDTH(38)
   ) u_distortion_adder (
-    .a((index_e2 == 6'd0) ? '0 : distortion),
+    .a(split_first ? '0 : distortion),
     .b({6'd0, dist_e2}),
     .carry_in(1'b0),
     .sum(distortion_next)
@@ -324,12 +345,12 @@ module rd_est (
     if (rst) begin
       valid_e3 <= 1'b0;
     end else begin
-      valid_e3 <= valid_e2 && index_e2 == 6'd63;
+      valid_e3 <= valid_e2 && index_e2 == 6'd63 && phase_e2 == 1'(PHASES - 1);
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    tag_e3 <= tag_e2[8:6];
+    tag_e3 <= tag_e2[9:7];
   end
 
   logic [26:0] lambda_digits;
@@ -442,11 +463,11 @@ module rd_est (
   end
 
   // Memory ports
-  assign rate0_ce = (qv_valid & run) | (table_issue & ~table_select);
+  assign rate0_ce = (qv_valid & run & word_start) | (table_issue & ~table_select);
   assign rate0_we = table_issue & ~table_select & table_write;
   assign rate0_addr = table_issue ? table_address : context0;
   assign rate0_wd = table_data;
-  assign rate1_ce = (qv_valid & run & column == 2'd0) | (table_issue & table_select);
+  assign rate1_ce = (qv_valid & run & group_start) | (table_issue & table_select);
   assign rate1_we = table_issue & table_select & table_write;
   assign rate1_addr = table_issue ? table_address : context1;
   assign rate1_wd = table_data;

@@ -1,5 +1,7 @@
 // Staurolite-TQ top level, wiring only
-module staurolite_tq (
+module staurolite_tq
+  import tq_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic        res_valid,
@@ -79,17 +81,20 @@ module staurolite_tq (
   logic        cv_parity;
   logic [1:0]  cv_split;
   logic [5:0]  cv_index;
-  logic [63:0] cv_data;
+  logic        cv_phase;
+  logic [16*LANES-1:0] cv_data;
   logic        sv_valid;
   logic        sv_parity;
   logic [1:0]  sv_split;
   logic [5:0]  sv_index;
-  logic [63:0] sv_data;
+  logic        sv_phase;
+  logic [16*LANES-1:0] sv_data;
   logic        qv_valid;
   logic        qv_parity;
   logic [1:0]  qv_split;
   logic [5:0]  qv_index;
-  logic [63:0] qv_level;
+  logic        qv_phase;
+  logic [16*LANES-1:0] qv_level;
   logic [31:0] qv_dist;
 
   // candidate stores
@@ -286,6 +291,9 @@ module staurolite_tq (
     .cv_data           (cv_data)
   );
 
+  // The column pass makes whole words, so every word is phase 0
+  assign cv_phase = 1'b0;
+
   sec_xform u_sec_xform (
     .clk        (clk),
     .rst        (rst),
@@ -298,11 +306,13 @@ module staurolite_tq (
     .cv_parity  (cv_parity),
     .cv_split   (cv_split),
     .cv_index   (cv_index),
+    .cv_phase   (cv_phase),
     .cv_data    (cv_data),
     .sv_valid   (sv_valid),
     .sv_parity  (sv_parity),
     .sv_split   (sv_split),
     .sv_index   (sv_index),
+    .sv_phase   (sv_phase),
     .sv_data    (sv_data)
   );
 
@@ -321,6 +331,7 @@ module staurolite_tq (
     .sv_parity    (sv_parity),
     .sv_split     (sv_split),
     .sv_index     (sv_index),
+    .sv_phase     (sv_phase),
     .sv_data      (sv_data),
     .cand_wr_en   (cand_wr_en),
     .cand_wr_addr (cand_wr_addr),
@@ -329,6 +340,7 @@ module staurolite_tq (
     .qv_parity    (qv_parity),
     .qv_split     (qv_split),
     .qv_index     (qv_index),
+    .qv_phase     (qv_phase),
     .qv_level     (qv_level),
     .qv_dist      (qv_dist)
   );
@@ -345,6 +357,7 @@ module staurolite_tq (
     .qv_parity     (qv_parity),
     .qv_split      (qv_split),
     .qv_index      (qv_index),
+    .qv_phase      (qv_phase),
     .qv_level      (qv_level),
     .qv_dist       (qv_dist),
     .rate0_rd_data (rate0_rd_data),

@@ -1,7 +1,13 @@
 // Shared constants and split helpers
+`ifndef TQ_LANES
+`define TQ_LANES 2
+`endif
+
 package tq_pkg;
 
-  localparam int LANES = 4;
+  // Lanes per pass, 2 or 4, and the cycles (phases) each lane group spends on one word
+  localparam int LANES = `TQ_LANES;
+  localparam int PHASES = 4 / LANES;
 
   // Split codes, in compute order
   localparam logic [1:0] SPLIT_16X16 = 2'd0;
