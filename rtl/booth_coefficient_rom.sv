@@ -1,14 +1,16 @@
 // Radix-4 Booth digits of the transform constants for one lane, and the lane's constant addend
-module booth_coefficient_rom #(
+module booth_coefficient_rom
+  import tq_pkg::*;
+#(
   parameter int LANE = 0,
   parameter int TERM_WIDTH = 12,
   parameter int SUM_WIDTH = 21,
   parameter int SHIFT_OFFSET = 0
 ) (
   input logic [1:0] digit_size,
-  input logic [1:0] digit_group,
+  input logic [GROUP_BITS-1:0] digit_group,
   input logic [1:0] addend_size,
-  input logic [1:0] addend_group,
+  input logic [GROUP_BITS-1:0] addend_group,
   output logic [31:0] negative,
   output logic [31:0] one,
   output logic [31:0] two,
@@ -160,13 +162,17 @@ module booth_coefficient_rom #(
     return middle + low - 2 * high;
   endfunction
 
-  // Entry {size, group} holds frequency 4 group + LANE of the (4 << size)-point transform
+  // Entry {size, group} holds frequency LANES group + LANE of the (4 << size)-point
+  // transform. Size 3 is not used.
+  localparam int GROUPS = 1 << GROUP_BITS;
+  localparam int ENTRIES = 4 * GROUPS;
+
   function automatic int entry_points(int entry);
-    return 4 << (entry / 4);
+    return 4 << (entry / GROUPS);
   endfunction
 
   function automatic bit entry_used(int entry);
-    return (entry / 4 < 3) && (entry % 4 < entry_points(entry) / 4);
+    return (entry / GROUPS < 3) && (entry % GROUPS < entry_points(entry) / LANES);
   endfunction
 
   function automatic int entry_constant(int entry, int term);
@@ -175,15 +181,15 @@ module booth_coefficient_rom #(
     if (!entry_used(entry) || term >= points / 2) begin
       return 0;
     end
-    return coefficient(points, 4 * (entry % 4) + LANE, term);
+    return coefficient(points, LANES * (entry % GROUPS) + LANE, term);
   endfunction
 
-  // Sixteen 32-bit entries, kind 0 negative, 1 one, 2 two
-  function automatic logic [511:0] build_digits(int kind);
-    logic [511:0] entries;
+  // 32-bit entries, kind 0 negative, 1 one, 2 two
+  function automatic logic [32*ENTRIES-1:0] build_digits(int kind);
+    logic [32*ENTRIES-1:0] entries;
     logic [31:0] bits;
     int digit;
-    for (int e = 0; e < 16; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       bits = '0;
       for (int i = 0; i < 8; i++) begin
         for (int j = 0; j < 4; j++) begin
@@ -203,13 +209,13 @@ module booth_coefficient_rom #(
   endfunction
 
   // Rounding, the +1 of every negated partial product, and the sign-extension offsets
-  function automatic logic [16*SUM_WIDTH-1:0] build_addends();
-    logic [16*SUM_WIDTH-1:0] entries;
+  function automatic logic [ENTRIES*SUM_WIDTH-1:0] build_addends();
+    logic [ENTRIES*SUM_WIDTH-1:0] entries;
     longint total;
-    for (int e = 0; e < 16; e++) begin
+    for (int e = 0; e < ENTRIES; e++) begin
       total = 0;
       if (entry_used(e)) begin
-        total = longint'(1) << (e / 4 + 1 + SHIFT_OFFSET);
+        total = longint'(1) << (e / GROUPS + 1 + SHIFT_OFFSET);
         for (int i = 0; i < 8; i++) begin
           for (int j = 0; j < 4; j++) begin
             if (booth_digit(entry_constant(e, i), j) < 0) begin
@@ -228,10 +234,10 @@ module booth_coefficient_rom #(
     return entries;
   endfunction
 
-  localparam logic [511:0] NEGATIVE = build_digits(0);
-  localparam logic [511:0] ONE = build_digits(1);
-  localparam logic [511:0] TWO = build_digits(2);
-  localparam logic [16*SUM_WIDTH-1:0] ADDEND = build_addends();
+  localparam logic [32*ENTRIES-1:0] NEGATIVE = build_digits(0);
+  localparam logic [32*ENTRIES-1:0] ONE = build_digits(1);
+  localparam logic [32*ENTRIES-1:0] TWO = build_digits(2);
+  localparam logic [ENTRIES*SUM_WIDTH-1:0] ADDEND = build_addends();
 
   assign negative = NEGATIVE[32*{digit_size, digit_group} +: 32];
   assign one = ONE[32*{digit_size, digit_group} +: 32];

@@ -1,8 +1,9 @@
-// From split_done on, the column engine reads the released transpose half one word a cycle
-// for 64 cycles, strip by strip, into a ring of 32 words. A strip is four columns of one TU
-// and H words long, and every split starts at ring row 0, so a strip sits at a multiple of
-// H. Once a strip has landed, the lanes take one of its columns a cycle through the
-// butterfly and make four vertical frequencies of it, in coding-group order.
+// From split_done on, the column engine reads the released transpose half one word every
+// PHASES cycles, 64 words strip by strip, into a ring of 32 words. A strip is four columns
+// of one TU and H words long, and every split starts at ring row 0, so a strip sits at a
+// multiple of H. Once a strip has landed, the lanes take one of its columns through the
+// butterfly for PHASES cycles and make four vertical frequencies of it, LANES a cycle and
+// the lowest first, in coding-group order.
 module col_xform
   import tq_pkg::*;
 (
@@ -21,7 +22,8 @@ module col_xform
   output logic cv_parity,
   output logic [1:0] cv_split,
   output logic [5:0] cv_index,
-  output logic [63:0] cv_data
+  output logic cv_phase,
+  output logic [16*LANES-1:0] cv_data
 );
 
   localparam int RING_ROWS = 32;
@@ -59,6 +61,7 @@ module col_xform
   logic [1:0] read_split;
   logic read_parity;
   logic [5:0] read_word;
+  logic read_wait;
   logic read_now;
   logic read_half;
   logic read_strip_end;
@@ -74,13 +77,16 @@ module col_xform
 
   // Lane side
   logic lane_active;
+  logic lane_phase;
+  logic lane_last;
   logic [5:0] lane_word;
   logic [1:0] lane_split;
   logic lane_parity;
   logic [5:0] lane_word_next;
   logic [1:0] lane_split_next;
   logic [1:0] lane_size;
-  logic [1:0] lane_group;
+  logic [1:0] lane_quad;
+  logic [GROUP_BITS-1:0] lane_group;
   logic [1:0] size_next;
   logic [2:0] slot_next;
   logic [2:0] last_slot_next;
@@ -101,26 +107,30 @@ module col_xform
   logic [5:0] operand_index;
   logic [1:0] operand_split;
   logic operand_parity;
+  logic operand_phase;
   logic [1:0] operand_size;
-  logic [1:0] operand_group;
+  logic [GROUP_BITS-1:0] operand_group;
   logic [7:0][16:0] even_terms;
   logic [7:0][16:0] odd_terms;
   logic term_valid;
   logic [5:0] term_index;
   logic [1:0] term_split;
   logic term_parity;
-  logic [15:0] lane_result [LANES];
+  logic term_phase;
   logic tag_valid [LANE_STAGES];
   logic [5:0] tag_index [LANE_STAGES];
   logic [1:0] tag_split [LANE_STAGES];
   logic tag_parity [LANE_STAGES];
+  logic tag_phase [LANE_STAGES];
 
   // Transpose reads
   // The first read of a split is made in the split_done cycle itself, so the half is
-  // read for the last time 64 cycles after the row engine's last write. That read is at
-  // address 0 for every split, before the split is registered.
+  // read for the last time 63 PHASES + 1 cycles after the row engine's last write. That
+  // read is at address 0 for every split, before the split is registered. At 2 lanes the
+  // cycle after a read, in which its word lands, makes no read.
   always_comb begin
-    read_now = reading || split_done;
+    read_wait = land_valid && (PHASES == 2);
+    read_now = (reading && !read_wait) || split_done;
     read_half = reading ? read_split[0] : split_done_split[0];
     read_strip_end = strip_end(reading ? read_split : split_done_split, read_word);
   end
@@ -140,7 +150,7 @@ module col_xform
       read_split <= split_done_split;
       read_parity <= split_done_parity;
       read_word <= 6'd1;
-    end else if (reading) begin
+    end else if (read_now) begin
       read_word <= read_word + 6'd1;
       if (read_word == 6'd63) begin
         reading <= 1'b0;
@@ -168,24 +178,26 @@ module col_xform
 
   // Strip sequencing
   // A strip whose last word lands in this cycle can be started in the next one, when the
-  // ring already holds it.
+  // ring already holds it. A word stays with the lanes for all its phases.
   always_comb begin
     strip_landing = land_valid && land_strip_end;
     lane_size = size_code(tu_height(lane_split));
-    lane_strip_end = lane_active && strip_end(lane_split, lane_word);
+    lane_last = lane_active && last_phase(lane_phase);
+    lane_strip_end = lane_last && strip_end(lane_split, lane_word);
     need_strip = !lane_active || lane_strip_end;
     strip_available = (strips_landed != 4'd0) || strip_landing;
     take_strip = need_strip && strip_available;
     new_split = take_strip && ((lane_active ? lane_word + 6'd1 : lane_word) == 6'd0);
     case (lane_size)
-      2'd0: lane_group = 2'd0;
-      2'd1: lane_group = {1'b0, lane_word[2]};
-      default: lane_group = lane_word[3:2];
+      2'd0: lane_quad = 2'd0;
+      2'd1: lane_quad = {1'b0, lane_word[2]};
+      default: lane_quad = lane_word[3:2];
     endcase
+    lane_group = table_group(lane_quad, lane_phase);
   end
 
   always_comb begin
-    lane_word_next = lane_active ? lane_word + 6'd1 : lane_word;
+    lane_word_next = lane_last ? lane_word + 6'd1 : lane_word;
     lane_split_next = new_split ? read_split : lane_split;
   end
 
@@ -193,11 +205,13 @@ module col_xform
     if (rst) begin
       strips_landed <= '0;
       lane_active <= 1'b0;
+      lane_phase <= 1'b0;
       lane_word <= '0;
       lane_split <= SPLIT_16X16;
       lane_parity <= 1'b0;
     end else begin
       strips_landed <= strips_landed + {3'b0, strip_landing} - {3'b0, take_strip};
+      lane_phase <= lane_active && phase_after(lane_phase);
       lane_word <= lane_word_next;
       lane_split <= lane_split_next;
       if (need_strip) begin
@@ -295,24 +309,28 @@ module col_xform
       operand_index <= '0;
       operand_split <= SPLIT_16X16;
       operand_parity <= 1'b0;
+      operand_phase <= 1'b0;
       term_valid <= 1'b0;
       term_index <= '0;
       term_split <= SPLIT_16X16;
       term_parity <= 1'b0;
+      term_phase <= 1'b0;
     end else begin
       operand_valid <= lane_active;
       operand_index <= lane_word;
       operand_split <= lane_split;
       operand_parity <= lane_parity;
+      operand_phase <= lane_phase;
       term_valid <= operand_valid;
       term_index <= operand_index;
       term_split <= operand_split;
       term_parity <= operand_parity;
+      term_phase <= operand_phase;
     end
   end
 
   // Lanes
-  // Lanes 0 and 2 make even frequencies and take the sums, lanes 1 and 3 the differences.
+  // Even lanes make even frequencies and take the sums, odd lanes the differences.
   for (genvar k = 0; k < LANES; k++) begin : lane
     logic [7:0][16:0] lane_terms;
 
@@ -331,7 +349,7 @@ module col_xform
       .next_size(operand_size),
       .next_group(operand_group),
       .terms(lane_terms),
-      .result(lane_result[k])
+      .result(cv_data[16*k +: 16])
     );
   end
 
@@ -343,17 +361,20 @@ module col_xform
         tag_index[s] <= '0;
         tag_split[s] <= SPLIT_16X16;
         tag_parity[s] <= 1'b0;
+        tag_phase[s] <= 1'b0;
       end
     end else begin
       tag_valid[0] <= term_valid;
       tag_index[0] <= term_index;
       tag_split[0] <= term_split;
       tag_parity[0] <= term_parity;
+      tag_phase[0] <= term_phase;
       for (int s = 1; s < LANE_STAGES; s++) begin
         tag_valid[s] <= tag_valid[s-1];
         tag_index[s] <= tag_index[s-1];
         tag_split[s] <= tag_split[s-1];
         tag_parity[s] <= tag_parity[s-1];
+        tag_phase[s] <= tag_phase[s-1];
       end
     end
   end
@@ -362,7 +383,7 @@ module col_xform
   assign cv_parity = tag_parity[LANE_STAGES-1];
   assign cv_split = tag_split[LANE_STAGES-1];
   assign cv_index = tag_index[LANE_STAGES-1];
-  assign cv_data = {lane_result[3], lane_result[2], lane_result[1], lane_result[0]};
+  assign cv_phase = tag_phase[LANE_STAGES-1];
 
   // Checks
   // The ring count takes a strip's rows back at its last lane cycle, which is also the

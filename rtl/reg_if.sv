@@ -28,7 +28,8 @@ module reg_if (
   output logic [63:0] tbl_wdata
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5451_0004;
+  // Low byte is the lane count
+  localparam logic [31:0] ID_VALUE = {24'h5451_00, 8'(tq_pkg::LANES)};
 
   logic        reg_rst;
   logic        reg_rst_next;

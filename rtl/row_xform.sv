@@ -2,7 +2,8 @@
 // and writes W/4 words of row coefficients per row into transpose half (split mod 2).
 // Words wait in a five-word row buffer, so the next rows are read while the lanes still
 // work on the row before. A complete row goes through the butterfly into the compute
-// register, from which the four lanes make one output word a cycle for W/4 cycles.
+// register, from which the lanes make W/4 output words, each in PHASES cycles of LANES
+// frequencies. At 2 lanes the first half of a word waits in a register for the second.
 module row_xform
   import tq_pkg::*;
 (
@@ -69,7 +70,8 @@ module row_xform
   logic [1:0] load_split;
   logic [5:0] load_word;
   logic [2:0] load_words;
-  logic [2:0] compute_left;
+  logic [3:0] load_cycles;
+  logic [3:0] compute_left;
   logic lanes_free;
   logic row_load;
   logic [2:0] pop_words;
@@ -80,19 +82,24 @@ module row_xform
 
   // Lane side
   logic lane_valid;
+  logic lane_last;
+  logic lane_phase;
   logic [1:0] lane_split;
   logic [5:0] lane_word;
   logic lane_parity;
+  logic lane_phase_next;
   logic [1:0] lane_split_next;
   logic [5:0] lane_word_next;
   logic lane_parity_next;
   logic [1:0] next_size;
-  logic [1:0] next_group;
-  logic [15:0] lane_result [LANES];
+  logic [1:0] next_quad;
+  logic [GROUP_BITS-1:0] next_group;
+  logic [16*LANES-1:0] lane_results;
   logic tag_valid [LANE_STAGES];
   logic [5:0] tag_address [LANE_STAGES];
   logic [1:0] tag_split [LANE_STAGES];
   logic tag_parity [LANE_STAGES];
+  logic tag_phase [LANE_STAGES];
   logic write_valid;
   logic [1:0] write_split;
 
@@ -111,7 +118,7 @@ module row_xform
   assign rb_rd_en[1] = read_issue && run && read_parity;
   assign rb_rd_addr = residual_address(read_split, read_word);
 
-  assign row_admit_ok = !region_waiting && (!reading || (read_split == SPLIT_4X16 && read_word >= 6'd48));
+  assign row_admit_ok = !region_waiting && (!reading || (read_split == SPLIT_4X16 && read_word >= 6'(64 - 16 / PHASES)));
 
   // Region and split sequencing
   always_ff @(posedge gated_clk) begin
@@ -163,7 +170,8 @@ module row_xform
   // a row that is already in the buffer.
   always_comb begin
     load_words = 3'(tu_width(load_split) / 4);
-    lanes_free = (compute_left <= 3'd1);
+    load_cycles = 4'(tu_width(load_split) / LANES);
+    lanes_free = (compute_left <= 4'd1);
     row_load = lanes_free && (slot_count >= load_words);
     pop_words = row_load ? load_words : 3'd0;
   end
@@ -193,13 +201,13 @@ module row_xform
     end else begin
       slot_count <= slot_count - pop_words + {2'b0, land_valid};
       if (row_load) begin
-        compute_left <= load_words;
+        compute_left <= load_cycles;
         load_word <= load_word + {3'b0, load_words};
         if (load_word + {3'b0, load_words} == 6'd0) begin
           load_split <= load_split + 2'd1;
         end
-      end else if (compute_left != 3'd0) begin
-        compute_left <= compute_left - 3'd1;
+      end else if (compute_left != 4'd0) begin
+        compute_left <= compute_left - 4'd1;
       end
     end
   end
@@ -231,13 +239,15 @@ module row_xform
 
   // Lane sequencing
   // The lanes take their table index a cycle ahead of the terms, so the index is formed
-  // from the next lane word.
+  // from the next lane word and phase.
   always_comb begin
-    lane_valid = (compute_left != 3'd0);
+    lane_valid = (compute_left != 4'd0);
+    lane_last = lane_valid && last_phase(lane_phase);
+    lane_phase_next = lane_valid && phase_after(lane_phase);
     lane_word_next = lane_word;
     lane_split_next = lane_split;
     lane_parity_next = lane_parity;
-    if (lane_valid) begin
+    if (lane_last) begin
       lane_word_next = lane_word + 6'd1;
       if (lane_word == 6'd63) begin
         lane_split_next = lane_split + 2'd1;
@@ -248,18 +258,21 @@ module row_xform
     end
     next_size = size_code(tu_width(lane_split_next));
     case (next_size)
-      2'd0: next_group = 2'd0;
-      2'd1: next_group = {1'b0, lane_word_next[0]};
-      default: next_group = lane_word_next[1:0];
+      2'd0: next_quad = 2'd0;
+      2'd1: next_quad = {1'b0, lane_word_next[0]};
+      default: next_quad = lane_word_next[1:0];
     endcase
+    next_group = table_group(next_quad, lane_phase_next);
   end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
+      lane_phase <= 1'b0;
       lane_split <= SPLIT_16X16;
       lane_word <= '0;
       lane_parity <= 1'b0;
     end else begin
+      lane_phase <= lane_phase_next;
       lane_split <= lane_split_next;
       lane_word <= lane_word_next;
       lane_parity <= lane_parity_next;
@@ -267,7 +280,7 @@ module row_xform
   end
 
   // Lanes
-  // Lanes 0 and 2 make even frequencies and take the sums, lanes 1 and 3 the differences.
+  // Even lanes make even frequencies and take the sums, odd lanes the differences.
   for (genvar k = 0; k < LANES; k++) begin : lane
     logic [7:0][11:0] lane_terms;
 
@@ -286,7 +299,7 @@ module row_xform
       .next_size(next_size),
       .next_group(next_group),
       .terms(lane_terms),
-      .result(lane_result[k])
+      .result(lane_results[16*k +: 16])
     );
   end
 
@@ -299,28 +312,45 @@ module row_xform
         tag_address[s] <= '0;
         tag_split[s] <= SPLIT_16X16;
         tag_parity[s] <= 1'b0;
+        tag_phase[s] <= 1'b0;
       end
     end else begin
       tag_valid[0] <= lane_valid;
       tag_address[0] <= lane_word;
       tag_split[0] <= lane_split;
       tag_parity[0] <= lane_parity;
+      tag_phase[0] <= lane_phase;
       for (int s = 1; s < LANE_STAGES; s++) begin
         tag_valid[s] <= tag_valid[s-1];
         tag_address[s] <= tag_address[s-1];
         tag_split[s] <= tag_split[s-1];
         tag_parity[s] <= tag_parity[s-1];
+        tag_phase[s] <= tag_phase[s-1];
       end
     end
   end
 
   // Transpose writes
-  assign write_valid = tag_valid[LANE_STAGES-1];
+  // A word is written at its last phase.
+  assign write_valid = tag_valid[LANE_STAGES-1] && last_phase(tag_phase[LANE_STAGES-1]);
   assign write_split = tag_split[LANE_STAGES-1];
   assign tp_wr_en[0] = write_valid && run && !write_split[0];
   assign tp_wr_en[1] = write_valid && run && write_split[0];
   assign tp_wr_addr = tag_address[LANE_STAGES-1];
-  assign tp_wr_data = {lane_result[3], lane_result[2], lane_result[1], lane_result[0]};
+
+  if (PHASES == 2) begin : held
+    logic [31:0] first_half;
+
+    always_ff @(posedge gated_clk) begin
+      if (tag_valid[LANE_STAGES-1] && !tag_phase[LANE_STAGES-1]) begin
+        first_half <= lane_results;
+      end
+    end
+
+    assign tp_wr_data = {lane_results, first_half};
+  end else begin : direct
+    assign tp_wr_data = lane_results;
+  end
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -337,9 +367,9 @@ module row_xform
   end
 
   // Checks
-  // The column engine reads a released half in the 64 cycles from split_done on, so no
-  // write may reach that half before the count below runs out.
-  logic [5:0] release_wait [2];
+  // The column engine reads a released half in the 64 PHASES cycles from split_done on,
+  // so no write may reach that half before the count below runs out.
+  logic [6:0] release_wait [2];
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -348,9 +378,9 @@ module row_xform
     end else begin
       for (int h = 0; h < 2; h++) begin
         if (split_done && split_done_split[0] == h[0]) begin
-          release_wait[h] <= 6'd63;
-        end else if (release_wait[h] != 6'd0) begin
-          release_wait[h] <= release_wait[h] - 6'd1;
+          release_wait[h] <= 7'(64 * PHASES - 1);
+        end else if (release_wait[h] != 7'd0) begin
+          release_wait[h] <= release_wait[h] - 7'd1;
         end
       end
     end
@@ -360,7 +390,7 @@ module row_xform
     if (!rst) begin
       for (int h = 0; h < 2; h++) begin
         if (write_valid && write_split[0] == h[0]) begin
-          assert (release_wait[h] == 6'd0 && !(split_done && split_done_split[0] == h[0]));
+          assert (release_wait[h] == 7'd0 && !(split_done && split_done_split[0] == h[0]));
         end
       end
       assert ({1'b0, slot_count} - {1'b0, pop_words} + {3'b0, land_valid} <= 4'(SLOTS));

@@ -79,7 +79,8 @@ module staurolite_tq (
   logic        cv_parity;
   logic [1:0]  cv_split;
   logic [5:0]  cv_index;
-  logic [63:0] cv_data;
+  logic        cv_phase;
+  logic [16*tq_pkg::LANES-1:0] cv_data;
   logic        sv_valid;
   logic        sv_parity;
   logic [1:0]  sv_split;
@@ -283,6 +284,7 @@ module staurolite_tq (
     .cv_parity         (cv_parity),
     .cv_split          (cv_split),
     .cv_index          (cv_index),
+    .cv_phase          (cv_phase),
     .cv_data           (cv_data)
   );
 

@@ -4,14 +4,16 @@
 // gives four partial products. The first stage reduces the 32 partial products to four
 // rows, the second adds the table's constant addend and leaves two, and the last two
 // stages add, shift and clip.
-module xform_lane #(
+module xform_lane
+  import tq_pkg::*;
+#(
   parameter int LANE = 0,
   parameter int SAMPLE_WIDTH = 11,
   parameter int SHIFT_OFFSET = 0
 ) (
   input logic clk,
   input logic [1:0] next_size,
-  input logic [1:0] next_group,
+  input logic [GROUP_BITS-1:0] next_group,
   input logic [7:0][SAMPLE_WIDTH:0] terms,
   output logic [15:0] result
 );
@@ -27,7 +29,7 @@ module xform_lane #(
   logic [31:0] one_q;
   logic [31:0] two_q;
   logic [1:0] size_q0;
-  logic [1:0] group_q0;
+  logic [GROUP_BITS-1:0] group_q0;
   logic [SUM_WIDTH-1:0] addend;
   logic [PRODUCTS-1:0][SUM_WIDTH-1:0] partial;
   logic [3:0][SUM_WIDTH-1:0] first_rows;
@@ -37,7 +39,7 @@ module xform_lane #(
   logic [1:0][SUM_WIDTH-1:0] second_rows_q;
   logic signed [SUM_WIDTH-1:0] total_q;
   logic [1:0] size_q1;
-  logic [1:0] group_q1;
+  logic [GROUP_BITS-1:0] group_q1;
   logic [1:0] size_q2;
   logic [1:0] size_q3;
   logic signed [SUM_WIDTH-1:0] shifted;
