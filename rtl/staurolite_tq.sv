@@ -288,11 +288,9 @@ module staurolite_tq
     .cv_parity         (cv_parity),
     .cv_split          (cv_split),
     .cv_index          (cv_index),
+    .cv_phase          (cv_phase),
     .cv_data           (cv_data)
   );
-
-  // The column pass makes whole words, so every word is phase 0
-  assign cv_phase = 1'b0;
 
   sec_xform u_sec_xform (
     .clk        (clk),
