@@ -29,6 +29,8 @@ module row_xform
 
   localparam int SLOTS = 5;
   localparam int LANE_STAGES = 4;
+  // A row takes up to 16 / LANES lane cycles
+  localparam int COUNT_BITS = GROUP_BITS + 1;
 
   logic gated_clk;
 
@@ -70,8 +72,8 @@ module row_xform
   logic [1:0] load_split;
   logic [5:0] load_word;
   logic [2:0] load_words;
-  logic [3:0] load_cycles;
-  logic [3:0] compute_left;
+  logic [COUNT_BITS-1:0] load_cycles;
+  logic [COUNT_BITS-1:0] compute_left;
   logic lanes_free;
   logic row_load;
   logic [2:0] pop_words;
@@ -170,8 +172,8 @@ module row_xform
   // a row that is already in the buffer.
   always_comb begin
     load_words = 3'(tu_width(load_split) / 4);
-    load_cycles = 4'(tu_width(load_split) / LANES);
-    lanes_free = (compute_left <= 4'd1);
+    load_cycles = COUNT_BITS'(tu_width(load_split) / LANES);
+    lanes_free = (compute_left <= COUNT_BITS'(1));
     row_load = lanes_free && (slot_count >= load_words);
     pop_words = row_load ? load_words : 3'd0;
   end
@@ -206,8 +208,8 @@ module row_xform
         if (load_word + {3'b0, load_words} == 6'd0) begin
           load_split <= load_split + 2'd1;
         end
-      end else if (compute_left != 4'd0) begin
-        compute_left <= compute_left - 4'd1;
+      end else if (compute_left != '0) begin
+        compute_left <= compute_left - COUNT_BITS'(1);
       end
     end
   end
@@ -241,7 +243,7 @@ module row_xform
   // The lanes take their table index a cycle ahead of the terms, so the index is formed
   // from the next lane word and phase.
   always_comb begin
-    lane_valid = (compute_left != 4'd0);
+    lane_valid = (compute_left != '0);
     lane_last = lane_valid && last_phase(lane_phase);
     lane_phase_next = lane_valid && phase_after(lane_phase);
     lane_word_next = lane_word;
