@@ -640,11 +640,14 @@ of side ``D`` has an L core of ``(D - 4.32)^2 - (0.4 D)^2``. The 4-lane freeze (
 13,892 um\ :sup:`2` together. At 54% that needs an L core of 25,726 um\ :sup:`2`, which
 gave a box of 180.16 um (run r02).
 
-The change to two lanes lifts that freeze, and the outline is fixed again when the
-2-lane RTL is frozen, from its synthesized area by the floorplan script's own
-derivation. The cell estimate above scales to about 7,300 um\ :sup:`2` of cells, which
-needs an L core of about 19,200 um\ :sup:`2` and a box of about 156 um with a 62 um
-notch. The zones, macro places, pins and grid follow the box by fraction or by query.
+The change to two lanes lifted that freeze, and the outline was fixed again when the
+2-lane RTL was frozen (commit ``5a3f861``), from its synthesized area by the floorplan
+script's own derivation (run r05). Synthesis at two lanes with the scan flip-flops
+swapped in gives 10,538 um\ :sup:`2` of cells and macros together, which needs an L
+core of 19,515 um\ :sup:`2` at 54%. That is a ``box_size`` of 157.58 um, drawn as a
+157.68 um box on the 0.27 um row grid with a 63.18 um notch. The L core is then
+19,528 um\ :sup:`2`, and the die's bounding box 24,863 um\ :sup:`2`. The zones, macro
+places, pins and grid follow the box by fraction or by query.
 
 .. list-table::
    :header-rows: 1

@@ -13,8 +13,8 @@ set scan_swap {
 }
 set scan_enable_port scan_en
 
-# Floorplan, in um. Box frozen with the RTL: synthesized cells and macros fill 54% of the L core.
-set box_size 180.16
+# Floorplan, in um. Box frozen with the 2-lane RTL: synthesized cells and macros fill 54% of the L core.
+set box_size 157.58
 set notch_fraction 0.40
 set core_margin 2.16
 set utilization_target 54

@@ -2,7 +2,7 @@
 include = "signoff/staurolite_tq.limits.toml"
 design = "design.json"
 
-# About 80,000 cells, so every tool gets four times its usual time
+# About 55,000 cells and eight SRAMs, so every tool gets four times its usual time
 patience = 4
 
 [files]
