@@ -57,3 +57,13 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router and sign-off ``drc``)
      - 12,050 after ECO round 2
      - :doc:`r04_signoff/record`
+   * - r05
+     - ``a4d55fd``
+     - placement, 2 lanes (frozen 157.68 um box)
+     - +6.0 (ideal clocks)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 7,864
+     - :doc:`r05_place/record`

@@ -6,47 +6,47 @@ engine of an AVS2 encoder. For each 16x16 residual region it computes the 16x16,
 intra TUs, quantizes with the reference encoder's deadzone, estimates distortion and
 rate over 4x4 coefficient groups, and sends the levels of the cheapest allowed split to
 the entropy coder. It is a flat ASAP7 hard macro with an L-shaped outline, running at
-1.0 GHz and taking one region every 256 cycles.
+1.0 GHz with two transform lanes and taking one region every 512 cycles.
 
-![Routed layout after ECO round 2, run r04](runs/r04_signoff/layout.png)
+![Placement at the 2-lane outline, run r05](runs/r05_place/place.png)
 
 ## Targets and results
 
-The RTL is frozen at commit `bc3eb5d` and the outline at a 180.09 um box. Figures come
-from run r04 (`runs/r04_signoff`), whose flow is that of commit `2d522c2`, and from
-the full `signoff run` on its database unless the table names another run.
+The block is built at two transform lanes. The RTL is frozen at commit `5a3f861` and
+the outline at a `box_size` of 157.58 um (a 157.68 um box with a 63.18 um notch, L core
+19,528 um2). Figures come from run r05 (`runs/r05_place`, flow of commit `a4d55fd`),
+which reached placement. The routed sign-off figures of run r04 (`runs/r04_signoff`)
+belong to the earlier 4-lane build and are kept only as its record.
 
-| Target | Specification | Measured | Source |
+| Target | Specification | Measured (2 lanes) | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | -18.9 ps in func at SS (15 endpoints, TNS -100.9 ps) after ECO round 2; shift met. Func met after ECO round 1 (+9.7 ps in the flow's extraction) | sign-off, func and shift |
-| Hold at SS and FF, 10 ps | slack >= 0 | -2.7 ps at FF (1 endpoint in func, 2 in shift) | sign-off, func and shift |
-| Clock window at port registers | 30 ps of the mean (plan), 5% of the period (sign-off) | worst 22 ps at SS | sign-off `clocks` |
-| Throughput | <= 256 cycles a region at 4 lanes | 256 | bench `test=workload` |
-| Latency, last residual to first level | <= 360 cycles at 4 lanes | 325 | bench `test=latency` |
-| Bit-exact to the reference model | every beat | 12 of 12 bench runs on RTL, and every run on both netlists | sign-off `bench`, `gatesim` |
-| Cells | about 48,000 (limit 96,000) | 80,765 after synthesis | sign-off `size` |
-| SLVT share | <= 32% of cells | 0.1% (46 of 86,638 cells) | `scripts/slvt_share.py` on the final DEF |
-| Starting utilization | 54% | 54.0% at the 180.09 um box | r02 |
-| Signal layers | M1 to M7, M8 and M9 grid only | M2 to M7 | sign-off `routing` |
-| Power, sustained workload at 1.0 GHz | reported | 87.0 mW, with the stated SRAM estimates | sign-off `power` |
-| Static IR drop | <= 3% per rail | 3.54% on VDD at the SRAM supply pins, VSS within 3%; 2.01% in a trial with denser M5 over the SRAMs | sign-off `ir` |
-| DRC, LVS | kit decks | `drc` passes on the 73 of 361 windows it samples, `lvs` passes (SRAMs taken as their LEF pins) | sign-off `drc`, `lvs` |
-| Port budgets, both modes | locked limits | `sdc`, `constrained` and `exceptions` pass | sign-off |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass | sign-off |
-| Full scan | every chain shifts | 8 chains, 9,441 flip-flops; flush passes on the final netlist and fails on a cut chain | `make scan-flush` |
-| Control outputs after reset | never unknown | `res_ready`, `lvl_valid`, `reg_ack` known | `make reset-x` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | +6.0 ps at placement with ideal clocks, TNS 0 | r05 placement report |
+| Hold at SS and FF, 10 ps | slack >= 0 | not timed yet (no clock tree) | |
+| Throughput | <= 512 cycles a region at 2 lanes (256 at 4) | 512 | bench `test=workload` |
+| Latency, last residual to first level | <= 720 cycles at 2 lanes (360 at 4) | 670 | bench `test=latency` |
+| Bit-exact to the reference model | every beat | 12 of 12 bench runs on RTL at 2 lanes, and 12 of 12 at 4 lanes (`make bench-lanes4`); netlists not simulated yet at 2 lanes | sign-off `bench` |
+| Cells | about 48,000 (limit 96,000) | 54,603 after synthesis, 14% over the estimate | r05 synthesis |
+| SLVT share | <= 32% of cells | 0.0% (52,128 cells at placement) | `scripts/slvt_share.py` |
+| Starting utilization | 54% | 54.0% of the L core from synthesis, 56.5% after placement | r05 floorplan log, `scripts/utilization.py` |
+| Signal layers | M1 to M7, M8 and M9 grid only | flow routes M2 to M7 (not routed yet) | `scripts/floorplan_check.py` |
+| Static IR drop | <= 3% per rail | not measured at 2 lanes; the SRAM macro grid now in the flow read 2.01% VDD and 1.83% VSS in a 4-lane trial | r04 trial |
+| Power, DRC, LVS | reported; kit decks | not run at 2 lanes | |
+| Port budgets, constraints | locked limits | `sdc`, `constrained` and `exceptions` pass on the placed database | `signoff --early`, r05 |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass, survivors 19, 21, 28 and 98 answered | sign-off, r05 |
 
 ## Status
 
-The block is not signed off. The last full `signoff run`, with `signoff/pending` in
-place, ends in SIGNOFF OPEN (25 checks passed, `rtl`, `ir`, `slack` and `clocks` open,
-`runs/r04_signoff/signoff_run3.txt`). The open items are functional setup (-18.9 ps) and hold (-2.7 ps) after ECO round 2, whose shift-mode repair buffered a secondary-transform net, clock-pin slew at TT on six registers of the register port (70.9 ps against 60 ps), static IR drop on VDD (3.54%) at the SRAM supply pins, and the proof of the final netlist against the RTL (340 of 10,445 registers not proved). The full run on the database of ECO round 1 had met functional timing (+9.7 ps) and failed slew, clock-pin slew, shift-mode hold, the scan port budgets, IR drop and the RTL proof instead (`runs/r04_signoff/record.rst`).
+The block is not signed off. At two lanes the function checks (`lock`, `design`,
+`bench`, `coverage`, `mutants`) pass, and placement at the frozen outline meets setup at
+SS. The clock tree, routing, ECO rounds and a full `signoff run` have not been run at two
+lanes. The items open in `signoff/pending` were measured on the 4-lane database of run
+r04, and their causes, found on that database, are in `runs/r04_signoff/record.rst`.
 
-Closed: specification, reference model, RTL (frozen), testbench with coverage and
-mutants, constraints for both modes, floorplan, scan, clock tree, routing to GDS with
-DRC, LVS and routing checks clean, hand-off views, scan flush and the four-state reset
-check. Known weaknesses are listed in `doc/design_review.rst` and
-`doc/verification.rst`.
+Closed: specification at two lanes with its review (R14 to R23), reference model, RTL
+(frozen at two lanes; the 4-lane build stays legal), testbench with phase sweeps,
+coverage and mutants, constraints for both modes, floorplan and placement at the new
+outline, the SRAM macro grid and the global-route layer adjustments in the flow. Known
+weaknesses are listed in `doc/design_review.rst` and `doc/verification.rst`.
 
 ## Using the repository
 
@@ -57,7 +57,8 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` |
+| `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, the bench at 4 lanes, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` |
+| `make bench-lanes4` | the testbench's twelve runs on the 4-lane build of the RTL |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make final gds` | clock tree, global and detailed routing, the two ECO rounds, final database and GDS |
 | `make handoff` | GDS, LEF, netlist, SS and FF Liberty, SPEF and SDC into `build/handoff` |
