@@ -54,12 +54,12 @@ module sec_xform
   logic corner;
   logic first_group;
   logic [1:0] column;
-  logic last_phase;
+  logic arriving_last_phase;
 
   assign first_group = (cv_split == 2'd0) ? (cv_index[5:2] == 4'd0) : (cv_index[3:2] == 2'd0);
   assign corner = cv_valid & intra_slot[cv_parity] & first_group;
   assign column = cv_index[1:0];
-  assign last_phase = cv_phase == 1'(PHASES - 1);
+  assign arriving_last_phase = cv_phase == 1'(PHASES - 1);
 
   // Delay line, tags {parity, split, index, phase}, then the output register
   logic [DELAY_STAGES-1:0] delay_valid;
@@ -84,7 +84,7 @@ module sec_xform
   logic vertical;
   logic vertical_upper;
 
-  assign vertical = corner & last_phase;
+  assign vertical = corner & arriving_last_phase;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -121,6 +121,7 @@ module sec_xform
   logic [1:0] horizontal_column;
   logic horizontal_phase;
   logic [3:0][3:0][15:0] vertical_result;
+  logic [3:0][3:0][15:0] vertical_next;
   logic [LANES-1:0][3:0][15:0] lane_terms;
   logic [LANES-1:0][1:0] lane_row;
   logic [LANES-1:0][15:0] lane_result;
@@ -166,11 +167,17 @@ module sec_xform
   end
 
   // Vertical results by column and row
+  for (genvar column_index = 0; column_index < 4; column_index++) begin : vertical_columns
+    for (genvar row = 0; row < 4; row++) begin : vertical_rows
+      assign vertical_next[column_index][row] = (column_q1 == 2'(column_index) && phase_q1 == 1'(row / LANES))
+                                              ? lane_result[row % LANES]
+                                              : vertical_result[column_index][row];
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     if (vertical_q1) begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        vertical_result[column_q1][LANES*phase_q1+lane] <= lane_result[lane];
-      end
+      vertical_result <= vertical_next;
     end
   end
 
