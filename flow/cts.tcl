@@ -56,8 +56,10 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
 report_cts
 array unset clock_source_of
 
-# Each SRAM gets a leaf buffer of its own, a sibling of the nearest free-running
-# leaf, so its clock arrives with the registers around it
+# Each SRAM gets a clock buffer of its own, a sibling of the buffer that drives the
+# nearest free-running leaf. As a sibling of the leaf itself (run r04) it arrived
+# 35 to 57 ps after the registers around it, against the SRAMs' 50 ps hold, and took
+# hundreds of hold buffers on the SRAM inputs.
 proc gated {net} {
     while {[llength [$net getBTerms]] == 0} {
         set driver ""
@@ -108,7 +110,13 @@ dict for {macro pins} $macro_pins {
     set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    set tap [[$best findITerm A] getNet]
+    foreach iterm [$tap getITerms] {
+        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
+            set tap [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    [$buffer findITerm A] connect $tap
     [$buffer findITerm Y] connect $net
     foreach iterm $pins {
         $iterm connect $net
@@ -270,11 +278,13 @@ estimate_parasitics -placement
 set clock_report_file $report_dir/cts_tree.clock.txt
 source [file dirname [info script]]/../scripts/clock_report.tcl
 
-# Slew, capacitance and fanout, then setup, then hold with margin at both corners
+# Slew, capacitance and fanout, then setup, then hold with margin at both corners.
+# The hold margin of 8 ps sits on top of the 10 ps uncertainty. At 15 ps, run r04 spent
+# about 3,300 buffers on scan links that had 0 to 15 ps of their own.
 set_thread_count $place_threads
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin 15 -max_utilization 80
+repair_timing -hold -hold_margin 8 -max_utilization 80
 set_thread_count $stage_threads
 
 detailed_placement

@@ -74,6 +74,31 @@ proc clock_source {net} {
     }
 }
 
+# The clock branch of a flip-flop: the clock gate output or port that its clock net
+# comes from. Chains keep each branch together, because a link between two branches
+# sees their skew and needs hold buffers.
+proc clock_branch {net} {
+    while {1} {
+        if {[llength [$net getBTerms]] > 0} {
+            return [$net getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || [$driver findITerm GCLK] ne "NULL"} {
+            return [$net getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+            return [$net getName]
+        }
+        set net [$input getNet]
+    }
+}
+
 # Synchronizer stages keep their order inside a chain
 set stage_rank {first_stage 0 q 1 clear_stage1 0 clear_stage2 1 stage3 2 stage4 3 settled 4}
 
@@ -139,11 +164,31 @@ proc scan_input {inst} {
     return [$mux findITerm A2]
 }
 
-# Units in serpentine order: vertical bands, up one band and down the next
+# Units by clock branch, the branches from west to east by the mean x of their
+# flip-flops, and inside a branch in serpentine order: vertical bands, up one band and
+# down the next
 proc serpentine {unit_list} {
     global band_width stage_rank block
     set dbu [$block getDbUnitsPerMicron]
     set height [[$block getDieArea] yMax]
+    set branch_x [dict create]
+    set branch_count [dict create]
+    foreach {group insts} $unit_list {
+        set branch [clock_branch [[[lindex $insts 0] findITerm CLK] getNet]]
+        dict incr branch_x $branch [lindex [[lindex $insts 0] getLocation] 0]
+        dict incr branch_count $branch
+    }
+    set branch_rank [dict create]
+    set means {}
+    dict for {branch total} $branch_x {
+        lappend means [list [expr {$total / [dict get $branch_count $branch]}] $branch]
+    }
+    set position 0
+    foreach pair [lsort -integer -index 0 $means] {
+        dict set branch_rank [lindex $pair 1] $position
+        incr position
+    }
+    puts "scan stitch: [dict size $branch_rank] clock branches"
     set keyed {}
     foreach {group insts} $unit_list {
         set ranked {}
@@ -165,7 +210,9 @@ proc serpentine {unit_list} {
         foreach pair [lsort -integer -index 0 $ranked] {
             lappend ordered [lindex $pair 1]
         }
-        lappend keyed [list [expr {wide($band) * 100000000 + $along}] $ordered [expr {[llength $insts] > 1 || [[lindex $ordered 0] findITerm SI] eq "NULL"}]]
+        set branch [clock_branch [[[lindex $insts 0] findITerm CLK] getNet]]
+        set position [dict get $branch_rank $branch]
+        lappend keyed [list [expr {wide($position) * 100000000000 + wide($band) * 100000000 + $along}] $ordered [expr {[llength $insts] > 1 || [[lindex $ordered 0] findITerm SI] eq "NULL"}]]
     }
     return [lsort -integer -index 0 $keyed]
 }

@@ -40,7 +40,10 @@ setattr -set keep 1 a:keep %ci1 t:*dff* %i
 foreach unit [split [string trim [tee -q -s result.string select -list-mod $design_top/c:* %M]] "\n"] {
     setattr -mod -set keep_hierarchy 1 $unit
 }
-synth -top $design_top -flatten -booth -noabc
+# -nordff keeps the coefficient tables' index registers where the RTL has them.
+# Folded into the inferred ROMs, they came back as registers on the table outputs,
+# named after compressor-tree nets, and the netlist could not be paired with the RTL.
+synth -top $design_top -flatten -booth -noabc -nordff
 techmap -map $platform_dir/yoSys/cells_latch_$synth_flavour.v
 
 # Flip-flops take the name of the register bit they hold
