@@ -641,7 +641,7 @@ of side ``D`` has an L core of ``(D - 4.32)^2 - (0.4 D)^2``. The 4-lane freeze (
 gave a box of 180.16 um (run r02).
 
 The change to two lanes lifted that freeze, and the outline was fixed again when the
-2-lane RTL was frozen (commit ``5a3f861``), from its synthesized area by the floorplan
+2-lane RTL was frozen (commit ``351f6c7``), from its synthesized area by the floorplan
 script's own derivation (run r05). Synthesis at two lanes with the scan flip-flops
 swapped in gives 10,538 um\ :sup:`2` of cells and macros together, which needs an L
 core of 19,515 um\ :sup:`2` at 54%. That is a ``box_size`` of 157.58 um, drawn as a

@@ -3,7 +3,9 @@ Run r05: two lanes, from the first synthesis to placement at the new outline
 
 The first run of the 2-lane RTL (commit ``5a3f861``) through synthesis, the function
 checks, floorplan and placement, with the flow of commit ``a4d55fd``. It decided the
-frozen outline of the 2-lane build: a ``box_size`` of 157.58 um.
+frozen outline of the 2-lane build: a ``box_size`` of 157.58 um. The RTL was frozen
+one commit later, at ``351f6c7``, whose only change writes the secondary transform's
+vertical results with constant indices for Icarus, with the same function.
 
 Function checks
 ---------------

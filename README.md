@@ -12,7 +12,7 @@ the entropy coder. It is a flat ASAP7 hard macro with an L-shaped outline, runni
 
 ## Targets and results
 
-The block is built at two transform lanes. The RTL is frozen at commit `5a3f861` and
+The block is built at two transform lanes. The RTL is frozen at commit `351f6c7` and
 the outline at a `box_size` of 157.58 um (a 157.68 um box with a 63.18 um notch, L core
 19,528 um2). Figures come from run r05 (`runs/r05_place`, flow of commit `a4d55fd`),
 which reached placement. The routed sign-off figures of run r04 (`runs/r04_signoff`)
