@@ -1,8 +1,9 @@
-# Second ECO round, from the first full sign-off run on the routed block: slew,
-# clock-pin slew at the register port's clock gate, and the hold checks that only
-# shift mode makes
+# Second ECO round: slew, and the hold checks that only shift mode makes. Its repair
+# can slow functional paths, so round 3 (flow/eco.tcl with ECO_ROUND=3) times
+# functional mode again after it.
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
+source $flow_dir/strip_nets.tcl
 
 set slow_libs $macro_libs
 set fast_libs $macro_libs
@@ -21,7 +22,6 @@ set ::clock_tree_built 1
 
 set hold_margin 10
 set slew_margin 15
-set gate_cell ICGx3_ASAP7_75t_R
 
 # Extracted parasitics of the first round's database
 set ::env(EXTRACT_ODB) $build_dir/eco.odb
@@ -48,15 +48,9 @@ set report [open $report_dir/eco2.txt w]
 puts $report [format "before: shift-mode setup %.1f ps, hold %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 
 remove_fillers
+set stripped [strip_failing_nets "" $hold_margin]
+puts $report "nets on failing hold paths stripped of their wires: [dict size $stripped]"
 global_route -start_incremental
-
-# The register port's clock gate drives its access registers with too slow an edge
-set gate [$block findInst u_reg_if.u_clock_gate.u_icg]
-if {$gate eq "NULL"} {
-    error "eco2: no clock gate u_reg_if.u_clock_gate.u_icg"
-}
-puts $report "clock gate [$gate getName]: [[$gate getMaster] getName] to $gate_cell"
-$gate swapMaster [[ord::get_db] findMaster $gate_cell]
 
 # Slew, with margin for the typical corner that this session does not load
 repair_design -slew_margin $slew_margin -max_utilization 85

@@ -37,7 +37,8 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_utilization 80
-repair_timing -hold -hold_margin 15 -max_utilization 80
+# Hold margin as in the ECO rounds, 10 ps over the uncertainty
+repair_timing -hold -hold_margin 10 -max_utilization 80
 detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/route_congestion_repair.rpt
