@@ -124,6 +124,43 @@ on the placed database passed lock, placement (taps), exceptions, constrained an
 
 .. image:: place.png
 
-Not done in this run: the clock tree, routing, extraction and the sign-off checks that
-need them. The placement log was overwritten by a stopped rerun, so the figures above come
+Clock tree and global route
+---------------------------
+
+The same database went on through the clock-tree stage and the first step of global
+routing with the flow of commit ``a4d55fd``, to judge two things at the new outline.
+The clock-tree stage repaired setup to +1.0 ps and then hold at SS and FF with its
+15 ps margin:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 4752 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -78.137 | -36503.926 | u_res_buf0.u_macro/wdata_in[45]
+   [INFO RSZ-0032] Inserted 7015 hold buffers.
+
+So the 2-lane block needed about as many hold buffers as the 4-lane one (7,593), for
+three quarters of its flip-flops. The SRAM clock pins arrived 34 to 49 ps after the
+mean of the registers. The register port's capture clock had its 43 sinks within
+8.4 by 2.6 um (average sink wire 6.9 um), so the long leaf of run r04 did not recur.
+
+Global routing with the layer adjustments of the r04 trial (M2 0.50, M3 0.40, M4 to
+M7 0.20) ended without overflow after one extra iteration:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              297947        130387           43.76%             0 /  0 /  0
+   M3              467520        188340           40.28%             0 /  0 /  0
+   M4              473792         92941           19.62%             0 /  0 /  0
+   M5              478921         65067           13.59%             0 /  0 /  0
+   M6              385918         26292            6.81%             0 /  0 /  0
+   M7              391766          4078            1.04%             0 /  0 /  0
+   Total          2495864        507105           20.32%             0 /  0 /  0
+
+M2 and M3 use under half of what the adjustments leave them, so the adjustments stay
+in the flow at this outline. The run was stopped in the repair that follows, since the
+next run carries the flow changes for the hold buffers.
+
+Not done in this run: detailed routing, extraction and the sign-off checks that need
+them. The placement log was overwritten by a stopped rerun, so the figures above come
 from the stage's reports.
