@@ -626,6 +626,18 @@ between ``clk`` and ``reg_clk`` go only through two-flip-flop synchronizer wrapp
 access fields are held stable by the request and read in the ``clk`` domain only after
 the synchronized request level rises.
 
+The clock tree is built on M5 with BUFx16f at the root and BUFx12f to BUFx4f below,
+and each clock gate's branch is balanced against the free-running one to keep the port
+registers within the 30 ps window. The SRAMs are held out of the tree and each gets a
+buffer of its own, tapped one level above the free-running leaf nearest its clock pin
+and placed beside the buffer it is a sibling of, so that the tapped net keeps its
+length. In run r06 the SRAM clocks arrived from 19 ps before to 68 ps after the mean of
+the clock at FF, the latest at the residual buffer farthest from its tap. Tapped at
+the leaf's own input they arrived 35 to 57 ps late (run r04), and placed at the SRAM pin
+they lengthened the tapped net and moved the port registers out of their window.
+The scan chains keep each clock branch together, ordered by location inside it, so that
+a scan link rarely sees the skew between two branches.
+
 Floorplan
 ---------
 

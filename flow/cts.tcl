@@ -57,9 +57,11 @@ report_cts
 array unset clock_source_of
 
 # Each SRAM gets a clock buffer of its own, a sibling of the buffer that drives the
-# nearest free-running leaf. As a sibling of the leaf itself (run r04) it arrived
-# 35 to 57 ps after the registers around it, against the SRAMs' 50 ps hold, and took
-# hundreds of hold buffers on the SRAM inputs.
+# nearest free-running leaf, placed beside that sibling. As a sibling of the leaf
+# itself (run r04) it arrived 35 to 57 ps after the registers around it, against the
+# SRAMs' 50 ps hold, and took hundreds of hold buffers on the SRAM inputs. Placed at
+# the SRAM pin (run r06), it lengthened the tapped net and made the free-running
+# registers 24 ps later.
 proc gated {net} {
     while {[llength [$net getBTerms]] == 0} {
         set driver ""
@@ -111,9 +113,11 @@ dict for {macro pins} $macro_pins {
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
     set tap [[$best findITerm A] getNet]
+    set sibling $best
     foreach iterm [$tap getITerms] {
         if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-            set tap [[[$iterm getInst] findITerm A] getNet]
+            set sibling [$iterm getInst]
+            set tap [[$sibling findITerm A] getNet]
         }
     }
     [$buffer findITerm A] connect $tap
@@ -121,10 +125,12 @@ dict for {macro pins} $macro_pins {
     foreach iterm $pins {
         $iterm connect $net
     }
-    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    # Placed beside its sibling, so the tapped net keeps its length and the buffer
+    # drives the wire to the SRAM
+    $buffer setLocation {*}[$sibling getLocation]
     $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked by %s beside %s, %.1f um away" [$macro getName] [$buffer getName] \
-        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "cts: %s clocked by %s beside %s, above leaf %s %.1f um from its pin" [$macro getName] \
+        [$buffer getName] [$sibling getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 detailed_placement
 global_connect
