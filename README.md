@@ -60,7 +60,7 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 | `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, the bench at 4 lanes, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` |
 | `make bench-lanes4` | the testbench's twelve runs on the 4-lane build of the RTL |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
-| `make final gds` | clock tree, global and detailed routing, the two ECO rounds, final database and GDS |
+| `make final gds` | clock tree, global and detailed routing, the three ECO rounds (functional, shift mode, functional again), final database and GDS |
 | `make handoff` | GDS, LEF, netlist, SS and FF Liberty, SPEF and SDC into `build/handoff` |
 | `make scan-flush scan-flush-bad` | the chain flush on the final netlist, and its failure on a copy with one chain cut |
 | `make reset-x reset-x-bad` | the four-state reset check in Icarus, and its failure on a copy without one reset |
