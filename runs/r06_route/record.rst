@@ -1,0 +1,105 @@
+Run r06: the 2-lane block with the flow fixes from the r04 causes
+==================================================================
+
+The frozen 2-lane RTL (commit ``351f6c7``) rebuilt from synthesis with the flow changes
+that the causes found on the r04 database called for. It decided that those changes
+hold at the new outline: the coefficient tables' index registers stay where the RTL has
+them, the clock-tree stage needs about a third of the hold buffers, and the port
+registers stay inside their window.
+
+Flow changes
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Stage
+     - Change and reason
+   * - synthesis
+     - ``synth -nordff``, so that ``memory_dff`` no longer folds the index registers
+       of the coefficient tables into the inferred ROMs, which had moved them behind
+       the tables and left 47 netlist registers without an RTL partner
+   * - scan stitch
+     - each clock branch (clock gate output, or the free-running clock) kept together
+       in its chains, since 1,127 links between branches took 2,584 hold buffers in r04
+   * - clock tree
+     - SRAM clock buffers tapped one level above the nearest free-running leaf and
+       placed beside the buffer they are a sibling of; hold margin 8 ps instead of 15
+   * - global route
+     - hold margin 10 ps instead of 15, as in the ECO rounds
+   * - ECO rounds
+     - nets on paths inside the margins lose their wires before the incremental router
+       starts (the order that got past RSZ-0074 on r04), and a third round repeats the
+       functional repair after the shift-mode round
+
+Synthesis and placement
+-----------------------
+
+``-nordff`` adds 346 cells (54,949 against 54,603 in r05), mostly in the column and
+row passes, whose table decode now sits behind the index registers as in the RTL. The
+floorplan log at the frozen box:
+
+.. code-block:: text
+
+   floorplan: box 157.68 um (box_size 157.58), notch 63.18 um square
+   floorplan: synthesized area 10561 um2 fills 54.1% of the 19528 um2 L core, and box_size 157.74 would give 54%
+
+Placement met setup at SS with ideal clocks (+6.6 ps, TNS 0), at 56.9% of the L core
+and no SLVT cell (52,523 cells, 0.6% RVT). ``scripts/floorplan_check.py`` passed.
+
+Clock tree
+----------
+
+The scan stitch found 10 branches on ``clk`` and one on ``reg_clk`` and made 8 chains of
+7,855 flip-flops. The first clock-tree run placed each SRAM buffer at its SRAM's pin.
+That lengthened the tapped nets and made the free-running registers 24 ps later, so 107
+port registers fell outside the plan's 30 ps window (worst +46.7 ps at SS). With the
+buffers beside their siblings the window held:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock-tree stage
+     - r05 (r04 flow)
+     - r06, SRAM buffer at pin
+     - r06
+   * - port registers beyond 30 ps at SS
+     - 0 (worst +15.5)
+     - 107 (worst +46.7)
+     - 0 (worst +21.6)
+   * - SRAM clocks at FF, from the clock's mean
+     - +4 to +39 ps
+     - -31 to -1 ps
+     - -19 to +68 ps
+   * - endpoints below the hold margin
+     - 4,752 (15 ps)
+     - 1,227 (8 ps)
+     - 1,254 (8 ps)
+   * - hold buffers inserted
+     - 7,015
+     - 1,666
+     - 2,435
+
+The latest SRAM clock is that of ``u_res_buf0``, whose buffer drives 29 um of wire from
+its tap. The global-route stage added 329 more hold buffers (508 in r04).
+
+Global route
+------------
+
+No overflow, with the layer adjustments of the flow:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              298258        128534           43.09%             0 /  0 /  0
+   M3              467520        189764           40.59%             0 /  0 /  0
+   M4              473792         94078           19.86%             0 /  0 /  0
+   M5              478921         62311           13.01%             0 /  0 /  0
+   M6              385918         24585            6.37%             0 /  0 /  0
+   M7              391766          2144            0.55%             0 /  0 /  0
+   Total          2496175        501416           20.09%             0 /  0 /  0
+
+Setup read -31.9 ps on global-route parasitics before repair and +0.1 ps after it, and
+-1.8 ps (TNS -2.5 ps) once the repaired nets were routed again; hold read +10.0 ps at
+FF.
