@@ -103,3 +103,35 @@ No overflow, with the layer adjustments of the flow:
 Setup read -31.9 ps on global-route parasitics before repair and +0.1 ps after it, and
 -1.8 ps (TNS -2.5 ps) once the repaired nets were routed again; hold read +10.0 ps at
 FF.
+
+Detailed route
+--------------
+
+Detailed routing from the global-route checkpoint took 2,297 s on 8 threads and ended
+clean:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 12909.    (pass 0)
+   [INFO DRT-0199]   Number of violations = 1134.     (pass 1)
+   [INFO DRT-0199]   Number of violations = 513.      (pass 2)
+   [INFO DRT-0199]   Number of violations = 15.       (pass 3)
+   [INFO DRT-0199]   Number of violations = 0.        (pass 4)
+
+On extracted parasitics the routed block read setup +17.4 ps and hold -1.3 ps, from the
+first ECO round's own report.
+
+ECO rounds
+----------
+
+The first attempt of round 1 buffered the 84 ports that had no buffer of their own,
+took the wires off 365 nets on paths inside the margins, found no setup violation and
+added 222 hold buffers. Its detailed route of the 874 touched nets then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_sec_xform.split_column.column_held\[7\]$_DFFE_PP_/SE does not have access point
+
+The scan-enable net of that flip-flop was not among the touched nets, and a hold buffer
+placed beside it had taken its pin's access point. The rounds now also route again the
+nets of every cell beside a new, resized or moved cell in its row.
