@@ -136,6 +136,7 @@ if {$still_open > 0} {
 }
 repair_timing -setup -setup_margin $setup_margin -max_utilization 85
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
+puts "$eco_name: [pad_new_cells $before] new or resized cells padded by a site"
 detailed_placement
 check_placement
 

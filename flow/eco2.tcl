@@ -57,6 +57,7 @@ repair_design -slew_margin $slew_margin -max_utilization 85
 
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
+puts "eco2: [pad_new_cells $before] new or resized cells padded by a site"
 detailed_placement
 check_placement
 

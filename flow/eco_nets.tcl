@@ -71,3 +71,20 @@ proc touched_nets {before} {
     }
     return $nets
 }
+
+# Cells that repair added or resized keep one site free on each side when they are
+# legalized. Packed against a flip-flop, a hold buffer left its SE pin without an
+# access point, and the router stopped with DRT-1231 (run r06).
+proc pad_new_cells {before} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            lappend names $name
+        }
+    }
+    if {[llength $names] > 0} {
+        set_placement_padding -instances [get_cells $names] -left 1 -right 1
+    }
+    return [llength $names]
+}
