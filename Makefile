@@ -67,9 +67,9 @@ place_inputs := $(BUILD)/floorplan.odb flow/place.tcl flow/timing.tcl constraint
 cts_inputs := $(BUILD)/place.odb flow/cts.tcl flow/scan_stitch.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 global_route_inputs := $(BUILD)/cts.odb flow/global_route.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 route_inputs := $(BUILD)/global_route.odb flow/route.tcl flow/timing.tcl $(common_scripts)
-eco_inputs := $(BUILD)/route.odb flow/eco.tcl flow/eco_nets.tcl flow/extract.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
-eco2_inputs := $(BUILD)/eco.odb flow/eco2.tcl flow/eco_nets.tcl flow/extract.tcl flow/timing.tcl constraints/shift.sdc $(common_scripts)
-eco3_inputs := $(BUILD)/eco2.odb flow/eco.tcl flow/eco_nets.tcl flow/extract.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+eco_inputs := $(BUILD)/route.odb flow/eco.tcl flow/strip_nets.tcl flow/extract.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+eco2_inputs := $(BUILD)/eco.odb flow/eco2.tcl flow/strip_nets.tcl flow/extract.tcl flow/timing.tcl constraints/shift.sdc $(common_scripts)
+eco3_inputs := $(BUILD)/eco2.odb flow/eco.tcl flow/strip_nets.tcl flow/extract.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 final_inputs := $(BUILD)/eco3.odb flow/final.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 
 define openroad_stage

@@ -5,7 +5,7 @@
 # shift-mode round 2 (ECO_ROUND=3).
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
-source $flow_dir/eco_nets.tcl
+source $flow_dir/strip_nets.tcl
 
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 if {$eco_round == 1} {
@@ -136,13 +136,23 @@ if {$still_open > 0} {
 }
 repair_timing -setup -setup_margin $setup_margin -max_utilization 85
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
-puts "$eco_name: [pad_new_cells $before] new or resized cells padded by a site"
 detailed_placement
 check_placement
 
-# Nets on cells that are new, resized or moved, or beside one, lose their wires and
-# are routed again
-set touched [touched_nets $before]
+# Nets on cells that are new, resized or moved lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
 foreach {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

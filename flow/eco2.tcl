@@ -3,7 +3,7 @@
 # functional mode again after it.
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
-source $flow_dir/eco_nets.tcl
+source $flow_dir/strip_nets.tcl
 
 set slow_libs $macro_libs
 set fast_libs $macro_libs
@@ -57,13 +57,23 @@ repair_design -slew_margin $slew_margin -max_utilization 85
 
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 
-puts "eco2: [pad_new_cells $before] new or resized cells padded by a site"
 detailed_placement
 check_placement
 
-# Nets on cells that are new, resized or moved, or beside one, lose their wires and
-# are routed again
-set touched [touched_nets $before]
+# Nets on cells that are new, resized or moved lose their wires and are routed again
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+}
 foreach {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
