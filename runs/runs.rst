@@ -67,3 +67,14 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - not routed
      - 7,864
      - :doc:`r05_place/record`
+   * - r06
+     - ``c6cce59``
+     - detailed route, 2 lanes, rebuilt with the r04 fixes; ECO round 1 stopped in its
+       detailed route (DRT-1231)
+     - +17.4 (extracted, flow)
+     - 0
+     - -1.3 (FF, extracted, flow)
+     - 0
+     - 0 (router)
+     - 8,285 after routing
+     - :doc:`r06_route/record`

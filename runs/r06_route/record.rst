@@ -132,6 +132,37 @@ added 222 hold buffers. Its detailed route of the 874 touched nets then stopped:
 
    [ERROR DRT-1231] Pin u_sec_xform.split_column.column_held\[7\]$_DFFE_PP_/SE does not have access point
 
-The scan-enable net of that flip-flop was not among the touched nets, and a hold buffer
-placed beside it had taken its pin's access point. The rounds now also route again the
-nets of every cell beside a new, resized or moved cell in its row.
+Two more attempts tried the likely causes, each with its own change to the ECO script:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Attempt
+     - Nets routed again
+     - Result
+   * - touched nets only
+     - 874
+     - DRT-1231 on that pin, 5 min into routing
+   * - also the nets of every cell beside a new, resized or moved cell in its row
+     - 2,245
+     - the same DRT-1231
+   * - and cells that repair added or resized padded by a site on each side
+       (306 cells)
+     - 2,229
+     - the same DRT-1231
+
+In ``route.odb`` the flip-flop (SDFHx1, orientation MX) has only fillers within 2 um on
+either side, so its pin had access there. What takes it away during the round is not
+known yet: the candidates are the 84 port buffers (one on ``scan_en``, whose tree
+drives this pin), a move or flip of the flip-flop by the legalizer, and the incremental
+pin-access step itself. Neither extra change helped, so both were taken out of the flow
+again, and ECO rounds 2 and 3 and the final stage did not run. The database of record
+for the 2-lane build is therefore ``route.odb``: routed with no router violation, setup
++17.4 ps and hold -1.3 ps on the flow's extracted parasitics, 55,830 standard cells of
+8,285 um\ :sup:`2`. No ``signoff run`` was made on it.
+
+Not done in this run: the ECO rounds past the failing detailed route, the final
+database, the hand-off views, the scan flush on the routed netlist and the full sign-off
+run. The ECO script keeps the wire stripping (365 nets here, no RSZ-0074) and the third
+round, which have not yet run to their end at two lanes.
