@@ -121,6 +121,8 @@ clean:
 On extracted parasitics the routed block read setup +17.4 ps and hold -1.3 ps, from the
 first ECO round's own report.
 
+.. image:: route.png
+
 ECO rounds
 ----------
 

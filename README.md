@@ -8,45 +8,54 @@ rate over 4x4 coefficient groups, and sends the levels of the cheapest allowed s
 the entropy coder. It is a flat ASAP7 hard macro with an L-shaped outline, running at
 1.0 GHz with two transform lanes and taking one region every 512 cycles.
 
-![Placement at the 2-lane outline, run r05](runs/r05_place/place.png)
+![Routed 2-lane block, run r06](runs/r06_route/route.png)
 
 ## Targets and results
 
 The block is built at two transform lanes. The RTL is frozen at commit `351f6c7` and
 the outline at a `box_size` of 157.58 um (a 157.68 um box with a 63.18 um notch, L core
-19,528 um2). Figures come from run r05 (`runs/r05_place`, flow of commit `a4d55fd`),
-which reached placement. The routed sign-off figures of run r04 (`runs/r04_signoff`)
-belong to the earlier 4-lane build and are kept only as its record.
+19,528 um2). Figures come from run r05 (`runs/r05_place`, placement, flow of commit
+`a4d55fd`) and run r06 (`runs/r06_route`, the rebuild with the flow fixes, routed, flow
+of commit `c6cce59`) as the table names them. The routed sign-off figures of run r04
+(`runs/r04_signoff`) belong to the earlier 4-lane build and are kept only as its record.
 
 | Target | Specification | Measured (2 lanes) | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | +6.0 ps at placement with ideal clocks, TNS 0 | r05 placement report |
-| Hold at SS and FF, 10 ps | slack >= 0 | not timed yet (no clock tree) | |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | +17.4 ps on the flow's extracted parasitics after detailed routing (r06); +6.0 ps at placement with ideal clocks (r05) | flow reports |
+| Hold at SS and FF, 10 ps | slack >= 0 | -1.3 ps on the flow's extracted parasitics after detailed routing, before the ECO rounds (r06) | flow reports |
 | Throughput | <= 512 cycles a region at 2 lanes (256 at 4) | 512 | bench `test=workload` |
 | Latency, last residual to first level | <= 720 cycles at 2 lanes (360 at 4) | 670 | bench `test=latency` |
 | Bit-exact to the reference model | every beat | 12 of 12 bench runs on RTL at 2 lanes, and 12 of 12 at 4 lanes (`make bench-lanes4`); netlists not simulated yet at 2 lanes | sign-off `bench` |
-| Cells | about 48,000 (limit 96,000) | 54,603 after synthesis, 14% over the estimate | r05 synthesis |
-| SLVT share | <= 32% of cells | 0.0% (52,128 cells at placement) | `scripts/slvt_share.py` |
-| Starting utilization | 54% | 54.0% of the L core from synthesis, 56.5% after placement | r05 floorplan log, `scripts/utilization.py` |
-| Signal layers | M1 to M7, M8 and M9 grid only | flow routes M2 to M7 (not routed yet) | `scripts/floorplan_check.py` |
+| Cells | about 48,000 (limit 96,000) | 54,603 after the first synthesis (r05), 14% over the estimate; 54,949 with the r06 synthesis | synthesis |
+| SLVT share | <= 32% of cells | 0.0% (52,523 cells at placement, r06) | `scripts/slvt_share.py` |
+| Starting utilization | 54% | 54.0% of the L core from the first synthesis, 56.5% after placement (r05) | floorplan log, `scripts/utilization.py` |
+| Signal layers | M1 to M7, M8 and M9 grid only | routed on M2 to M7, no router violation (r06) | `scripts/floorplan_check.py`, router |
 | Static IR drop | <= 3% per rail | not measured at 2 lanes; the SRAM macro grid now in the flow read 2.01% VDD and 1.83% VSS in a 4-lane trial | r04 trial |
 | Power, DRC, LVS | reported; kit decks | not run at 2 lanes | |
-| Port budgets, constraints | locked limits | `sdc`, `constrained` and `exceptions` pass on the placed database | `signoff --early`, r05 |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass, survivors 19, 21, 28 and 98 answered | sign-off, r05 |
+| Port budgets, constraints | locked limits | `sdc`, `constrained` and `exceptions` pass on the placed database (r05) | `signoff --early` |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass, survivors 19, 21, 28 and 98 answered | sign-off, r05 and CI |
 
 ## Status
 
 The block is not signed off. At two lanes the function checks (`lock`, `design`,
-`bench`, `coverage`, `mutants`) pass, and placement at the frozen outline meets setup at
-SS. The clock tree, routing, ECO rounds and a full `signoff run` have not been run at two
-lanes. The items open in `signoff/pending` were measured on the 4-lane database of run
-r04, and their causes, found on that database, are in `runs/r04_signoff/record.rst`.
+`bench`, `coverage`, `mutants`) pass, placement at the frozen outline meets setup at
+SS, and the rebuild with the flow fixes (run r06) routes with no router violation,
+setup met and hold 1.3 ps short on the flow's extraction. The first ECO round then
+stops in its detailed route with DRT-1231 on one scan-enable pin, so the later ECO
+rounds, the final database, the hand-off views and a full `signoff run` have not been
+made at two lanes. The items in `signoff/pending` were measured on the 4-lane database
+of run r04. Their causes, found on that database, are in `runs/r04_signoff/record.rst`,
+and the flow now carries the fixes: the synthesis keeps the RTL's registers, the scan
+chains follow the clock branches, the SRAM clocks are tapped earlier (7,015 clock-tree
+hold buffers in r05, 2,435 in r06), and the ECO rounds strip the wires of the nets
+they repair and time functional mode again after the shift-mode round.
 
 Closed: specification at two lanes with its review (R14 to R23), reference model, RTL
 (frozen at two lanes; the 4-lane build stays legal), testbench with phase sweeps,
-coverage and mutants, constraints for both modes, floorplan and placement at the new
-outline, the SRAM macro grid and the global-route layer adjustments in the flow. Known
-weaknesses are listed in `doc/design_review.rst` and `doc/verification.rst`.
+coverage and mutants, constraints for both modes, floorplan, placement, clock tree and
+routing at the new outline, the SRAM macro grid and the global-route layer adjustments
+in the flow. Known weaknesses are listed in `doc/design_review.rst` and
+`doc/verification.rst`.
 
 ## Using the repository
 
