@@ -154,12 +154,16 @@ Two more attempts tried the likely causes, each with its own change to the ECO s
      - 2,229
      - the same DRT-1231
 
-In ``route.odb`` the flip-flop (SDFHx1, orientation MX) has only fillers within 2 um on
-either side, so its pin had access there. What takes it away during the round is not
-known yet: the candidates are the 84 port buffers (one on ``scan_en``, whose tree
-drives this pin), a move or flip of the flip-flop by the legalizer, and the incremental
-pin-access step itself. Neither extra change helped, so both were taken out of the flow
-again, and ECO rounds 2 and 3 and the final stage did not run. The database of record
+A fourth session repeated the round up to its legalization and compared the database
+with ``route.odb``. Nothing changed around the flip-flop (SDFHx1, orientation MX): it
+kept its place, the cells within 2 um of it in its row are the same, and its SE net
+(``net180``, driven by a BUFx16f) kept its wire and all 35 of its cells unchanged. So
+the pin loses its access point inside the router's incremental pin access, and not
+through a change beside it. A likely cause is the fixed wire of another net over the
+pin, which the full route had negotiated around. The next step is to take the wires
+off the nets whose shapes cross the pin when the router names it, and route again.
+Neither extra change helped, so both were taken out of the flow again, and ECO rounds
+2 and 3 and the final stage did not run. The database of record
 for the 2-lane build is therefore ``route.odb``: routed with no router violation, setup
 +17.4 ps and hold -1.3 ps on the flow's extracted parasitics, 55,830 standard cells of
 8,285 um\ :sup:`2`. No ``signoff run`` was made on it.
