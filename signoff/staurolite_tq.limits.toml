@@ -79,3 +79,10 @@ max = 256
 figure = "latency_cycles_at_4_lanes"
 value = "bench_latency_cycles * bench_lanes / 4"
 max = 360
+
+# Outline fixed at the RTL freeze at two transform lanes: the L core filled to the
+# 54% starting utilization by the first synthesis (157.68 um bounding box, 63.18 um
+# notch, 19,528 um2 core). die_area_um2 is the bounding box's square.
+[[goal]]
+figure = "die_area_um2"
+max = 24863.0
