@@ -67,9 +67,10 @@ place_inputs := $(BUILD)/floorplan.odb flow/place.tcl flow/timing.tcl constraint
 cts_inputs := $(BUILD)/place.odb flow/cts.tcl flow/scan_stitch.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 global_route_inputs := $(BUILD)/cts.odb flow/global_route.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 route_inputs := $(BUILD)/global_route.odb flow/route.tcl flow/timing.tcl $(common_scripts)
-eco_inputs := $(BUILD)/route.odb flow/eco.tcl flow/strip_nets.tcl flow/extract.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
-eco2_inputs := $(BUILD)/eco.odb flow/eco2.tcl flow/strip_nets.tcl flow/extract.tcl flow/timing.tcl constraints/shift.sdc $(common_scripts)
-eco3_inputs := $(BUILD)/eco2.odb flow/eco.tcl flow/strip_nets.tcl flow/extract.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+eco_scripts := flow/eco.tcl flow/eco_route.tcl flow/eco_time.tcl flow/strip_nets.tcl flow/extract.tcl flow/timing.tcl constraints/func.sdc constraints/shift.sdc $(common_scripts)
+eco_inputs := $(BUILD)/route.odb $(eco_scripts)
+eco2_inputs := $(BUILD)/eco.odb $(eco_scripts)
+eco3_inputs := $(BUILD)/eco2.odb $(eco_scripts)
 final_inputs := $(BUILD)/eco3.odb flow/final.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 
 define openroad_stage
@@ -82,16 +83,22 @@ $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 $(1): $(BUILD)/$(1).odb
 endef
 
-$(foreach stage,floorplan place cts global_route route eco eco2 final,$(eval $(call openroad_stage,$(stage))))
+$(foreach stage,floorplan place cts global_route route final,$(eval $(call openroad_stage,$(stage))))
 
-# ECO round 3 is round 1's script on round 2's database, timing functional mode again
-$(BUILD)/eco3.stamp: $(eco3_inputs) FORCE
-	$(stamp)
+# ECO rounds: 1 and 3 repair functional mode, 2 shift mode, all in flow/eco.tcl
+define eco_round
+$(BUILD)/$(1).stamp: $$($(1)_inputs) FORCE
+	$$(stamp)
 
-$(BUILD)/eco3.odb: $(BUILD)/eco3.stamp
-	$(call run_logged,eco3,env ECO_ROUND=3 $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	$$(call run_logged,$(1),env ECO_ROUND=$(2) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
 
-eco3: $(BUILD)/eco3.odb
+$(1): $(BUILD)/$(1).odb
+endef
+
+$(eval $(call eco_round,eco,1))
+$(eval $(call eco_round,eco2,2))
+$(eval $(call eco_round,eco3,3))
 
 # Placement results: layout picture and the project's own floorplan checks
 place: $(REPORTS)/place.png flow-check

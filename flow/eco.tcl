@@ -1,19 +1,19 @@
-# Timing ECO on the routed database: extracted parasitics at SS and FF, setup and
-# hold repair, then incremental global and detailed routing of the touched nets only.
-# With nothing to repair, the routed database is written on unchanged. Round 1 starts
-# from the routed database, and round 3 repeats the functional repair after the
-# shift-mode round 2 (ECO_ROUND=3).
+# Timing ECO on the routed database: extracted parasitics at SS and FF, repair in the
+# round's mode, then incremental global routing and a detailed route of the touched
+# nets only. Rounds 1 and 3 repair functional mode (slew, setup and hold) and round 2
+# shift mode (hold only, since its slew buffers once broke functional setup). After
+# routing, both modes are timed as sign-off holds them. With nothing to repair, the
+# input database is written on unchanged.
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
 source $flow_dir/strip_nets.tcl
 
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-if {$eco_round == 1} {
-    set eco_input route
-    set eco_name eco
-} else {
-    set eco_input eco2
-    set eco_name eco3
+switch $eco_round {
+    1 { lassign {route eco func} eco_input eco_name eco_mode }
+    2 { lassign {eco eco2 shift} eco_input eco_name eco_mode }
+    3 { lassign {eco2 eco3 func} eco_input eco_name eco_mode }
+    default { error "eco: no round $eco_round" }
 }
 
 set slow_libs $macro_libs
@@ -29,15 +29,15 @@ read_db $build_dir/$eco_input.odb
 define_scene ss -liberty $slow_libs
 define_scene ff -liberty $fast_libs
 source $flow_dir/timing.tcl
-set eco_sdc constraints/func.sdc
 set ::clock_tree_built 1
-read_constraints $eco_sdc
+read_constraints constraints/$eco_mode.sdc
 set_propagated_clock [all_clocks]
 
 # Margins in ps above sign-off's zero, since sign-off extracts at its own RC
 # corners and this stage at the single typical one
 set setup_margin 5
 set hold_margin 10
+set slew_margin 15
 set port_buffer_cell BUFx2_ASAP7_75t_R
 
 # Extraction runs in a session of its own and the SPEF is read for both scenes
@@ -55,9 +55,10 @@ proc extract_both {odb} {
 extract_both $build_dir/$eco_input.odb
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
-puts [format "$eco_name: before repair, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
+puts [format "$eco_name: before repair, $eco_mode mode, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
 set report [open $report_dir/$eco_name.txt w]
-puts $report [format "before: setup %.1f ps, hold %.1f ps (extracted, SS and FF)" $setup_before $hold_before]
+puts $report [format "before: $eco_mode mode with scan_en free, setup %.1f ps, hold %.1f ps (extracted, SS and FF)" \
+    $setup_before $hold_before]
 close $report
 
 # Ports that switch and reach logic without a buffer of their own. The clock
@@ -76,13 +77,14 @@ proc unbuffered_ports {} {
     }
     return $found
 }
-set open_ports [unbuffered_ports]
+set open_ports [expr {$eco_mode eq "func" ? [unbuffered_ports] : {}}]
 puts "$eco_name: [llength $open_ports] ports without a buffer of their own"
 set report [open $report_dir/$eco_name.txt a]
 puts $report "ports without a buffer of their own: [llength $open_ports]"
 close $report
 
-if {[llength $open_ports] == 0 && $setup_before >= $setup_margin && $hold_before >= $hold_margin} {
+set setup_open [expr {$eco_mode eq "func" && $setup_before < $setup_margin}]
+if {[llength $open_ports] == 0 && !$setup_open && $hold_before >= $hold_margin} {
     puts "$eco_name: nothing to repair"
     file copy -force $build_dir/$eco_input.odb $build_dir/$eco_name.odb
     return
@@ -95,7 +97,7 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
-set stripped [strip_failing_nets $setup_margin $hold_margin]
+set stripped [strip_failing_nets [expr {$eco_mode eq "func" ? $setup_margin : ""}] $hold_margin]
 puts "$eco_name: [dict size $stripped] nets on failing paths stripped of their wires"
 global_route -start_incremental
 
@@ -134,7 +136,10 @@ set still_open [llength [unbuffered_ports]]
 if {$still_open > 0} {
     error "$eco_name: $still_open ports still without a buffer of their own"
 }
-repair_timing -setup -setup_margin $setup_margin -max_utilization 85
+if {$eco_mode eq "func"} {
+    repair_design -slew_margin $slew_margin -max_utilization 85
+    repair_timing -setup -setup_margin $setup_margin -max_utilization 85
+}
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85
 detailed_placement
 check_placement
@@ -163,28 +168,20 @@ puts "$eco_name: [dict size $touched] nets rerouted, [dict size $stripped] strip
 global_connect
 global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_congestion.rpt
 
-set_thread_count 8
-detailed_route -output_drc $report_dir/${eco_name}_drc.rpt -verbose 1
-set_thread_count $stage_threads
-set markers 0
-if {[file exists $report_dir/${eco_name}_drc.rpt]} {
-    set drc [open $report_dir/${eco_name}_drc.rpt]
-    set markers [regexp -all -line {^\s*violation type} [read $drc]]
-    close $drc
-}
-filler_placement [concat {*}[lmap flavour $place_flavours {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
-global_connect
-check_placement
-write_db $build_dir/$eco_name.odb
+write_db $build_dir/${eco_name}_guided.odb
+route_eco $build_dir/${eco_name}_guided.odb $build_dir/$eco_name.odb $report_dir/$eco_name
 
-extract_both $build_dir/$eco_name.odb
-set setup_after [sta::worst_slack -max]
-set hold_after [sta::worst_slack -min]
+# Both modes on the routed round, as sign-off holds them
+set ::env(EXTRACT_ODB) $build_dir/$eco_name.odb
+set ::env(EXTRACT_SPEF) $build_dir/$eco_name.spef
+exec [info nameofexecutable] -no_init -no_splash -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr
 set report [open $report_dir/$eco_name.txt a]
-puts $report [format "after: setup %.1f ps, hold %.1f ps, %d nets rerouted, %d router violations" \
-    $setup_after $hold_after [dict size $touched] $markers]
+puts $report "after: [dict size $touched] nets rerouted, [dict size $stripped] stripped before repair"
 close $report
-puts [format "$eco_name: after repair, setup %.1f ps, hold %.1f ps" $setup_after $hold_after]
-if {$markers > 0} {
-    error "$eco_name: $markers router violations, see $report_dir/${eco_name}_drc.rpt"
+foreach mode {func shift} {
+    set ::env(ECO_ODB) $build_dir/$eco_name.odb
+    set ::env(ECO_SPEF) $build_dir/$eco_name.spef
+    set ::env(ECO_MODE) $mode
+    set ::env(ECO_REPORT) $report_dir/$eco_name.txt
+    exec [info nameofexecutable] -no_init -no_splash -exit $flow_dir/eco_time.tcl >@ stdout 2>@ stderr
 }

@@ -27,3 +27,96 @@ proc strip_failing_nets {setup_margin hold_margin} {
     }
     return $stripped
 }
+
+# Nets of the named pins, and nets with a wire shape within margin um of them
+proc nets_over_pins {pins margin} {
+    set block [ord::get_db_block]
+    set grow [expr {round($margin * [$block getDbUnitsPerMicron])}]
+    set boxes {}
+    set found [dict create]
+    foreach pin $pins {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} {
+            error "nets_over_pins: no instance for pin $pin"
+        }
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm eq "NULL"} {
+            error "nets_over_pins: no pin $pin"
+        }
+        set box [$iterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            dict set found [$net getName] $net
+        }
+    }
+    if {[llength $boxes] == 0} {
+        return $found
+    }
+
+    set paths [odb::dbWirePathItr]
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [dict exists $found [$net getName]]} {
+            continue
+        }
+        $paths begin $wire
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
+            while {[$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {[$shape xMax] >= $x0 && [$shape xMin] <= $x1 && [$shape yMax] >= $y0 && [$shape yMin] <= $y1} {
+                        set hit 1
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            dict set found [$net getName] $net
+        }
+    }
+    return $found
+}
+
+# Detailed route of an ECO round in child sessions (flow/eco_route.tcl). An attempt
+# can stop with DRT-1231 on a pin that nothing near it changed, because the wires
+# already over the pin leave it no access point. The next attempt clears the wires
+# on and over every such pin, and the last one routes every net again from its guide.
+proc route_eco {guided out report_base} {
+    set pins {}
+    set attempts 4
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        set ::env(ECO_GUIDED) $guided
+        set ::env(ECO_OUT) $out
+        set ::env(ECO_DRC) ${report_base}_drc.rpt
+        set ::env(ECO_PINS) $pins
+        set ::env(ECO_ALL_WIRES) [expr {$attempt == $attempts}]
+        set log ${report_base}_route$attempt.log
+        puts "route_eco: attempt $attempt, [llength $pins] pins cleared, all wires $::env(ECO_ALL_WIRES), log $log"
+        set failed [catch {exec [info nameofexecutable] -no_init -no_splash -exit $::flow_dir/eco_route.tcl >& $log}]
+        if {!$failed} {
+            puts "route_eco: attempt $attempt routed"
+            return $attempt
+        }
+        set source [open $log]
+        set text [read $source]
+        close $source
+        set new [regexp -all -inline -line {DRT-1231\] Pin (\S+) does not have access point} $text]
+        if {[llength $new] == 0} {
+            error "route_eco: attempt $attempt failed without DRT-1231, see $log"
+        }
+        foreach {match pin} $new {
+            if {$pin ni $pins} {
+                lappend pins $pin
+            }
+        }
+        puts "route_eco: attempt $attempt stopped with DRT-1231 on [llength $new] pins: [lmap {match pin} $new {set pin}]"
+    }
+    error "route_eco: no attempt routed, see ${report_base}_route*.log"
+}
