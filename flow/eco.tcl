@@ -2,7 +2,7 @@
 # round's mode, then incremental global routing and a detailed route of the touched
 # nets only. Rounds 1 and 3 repair functional mode (slew, setup and hold) and round 2
 # shift mode (hold only, since its slew buffers once broke functional setup). After
-# routing, both modes are timed as sign-off holds them. With nothing to repair, the
+# routing, both modes are timed. With nothing to repair, the
 # input database is written on unchanged.
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
@@ -171,7 +171,7 @@ global_route -end_incremental -congestion_report_file $report_dir/${eco_name}_co
 write_db $build_dir/${eco_name}_guided.odb
 route_eco $build_dir/${eco_name}_guided.odb $build_dir/$eco_name.odb $report_dir/$eco_name
 
-# Both modes on the routed round, as sign-off holds them
+# Both modes on the routed round
 set ::env(EXTRACT_ODB) $build_dir/$eco_name.odb
 set ::env(EXTRACT_SPEF) $build_dir/$eco_name.spef
 exec [info nameofexecutable] -no_init -no_splash -exit $flow_dir/extract.tcl >@ stdout 2>@ stderr

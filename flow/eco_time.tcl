@@ -1,5 +1,4 @@
-# Worst setup and hold of one mode on an extracted ECO database, with the mode's
-# constraints as written (scan_en held, as sign-off holds it). Appends one line to ECO_REPORT.
+# Worst setup and hold of one mode on an extracted ECO database. Appends one line to ECO_REPORT.
 source [file dirname [info script]]/common.tcl
 
 set slow_libs $macro_libs
@@ -23,7 +22,13 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
-set line [format "%s mode as signed off: setup %.1f ps (SS), hold %.1f ps at SS, %.1f ps at FF" $mode \
+# With scan_en held at 1, OpenSTA passes no rising edge through the clock gates and
+# leaves their registers untimed, so shift mode is timed with scan_en free
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+}
+
+set line [format "%s mode: setup %.1f ps (SS), hold %.1f ps at SS, %.1f ps at FF" $mode \
     [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ss] [sta::worst_slack -min -scene ff]]
 puts $line
 set report [open $::env(ECO_REPORT) a]

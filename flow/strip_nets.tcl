@@ -111,12 +111,18 @@ proc route_eco {guided out report_base} {
         if {[llength $new] == 0} {
             error "route_eco: attempt $attempt failed without DRT-1231, see $log"
         }
+        set added 0
         foreach {match pin} $new {
             if {$pin ni $pins} {
                 lappend pins $pin
+                incr added
             }
         }
-        puts "route_eco: attempt $attempt stopped with DRT-1231 on [llength $new] pins: [lmap {match pin} $new {set pin}]"
+        puts "route_eco: attempt $attempt stopped with DRT-1231 on [expr {[llength $new] / 2}] pins, $added of them new"
+        # The same pins again go straight to the full reroute
+        if {$added == 0 && $attempt < $attempts - 1} {
+            set attempt [expr {$attempts - 1}]
+        }
     }
     error "route_eco: no attempt routed, see ${report_base}_route*.log"
 }
