@@ -69,11 +69,15 @@ def read_def(path):
         x, y, count_x, count_y, step_x, step_y = map(int, row.groups())
         design["rows"].append((x, y, x + count_x * step_x, y + max(count_y, 1) * max(step_y, 0)))
 
-    section = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
-    for entry in (section.group(1).split(";") if section else []):
+    section = re.search(r"^COMPONENTS\s+(\d+)\s*;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if not section:
+        raise ValueError(f"{path} has no complete COMPONENTS section")
+    for entry in section.group(2).split(";"):
         words = entry.split()
-        if len(words) < 3 or words[0] != "-":
+        if not words:
             continue
+        if len(words) < 3 or words[0] != "-":
+            raise ValueError(f"{path}: component entry not understood: {' '.join(words[:6])}")
         component = {"name": words[1], "master": words[2], "status": None, "x": None, "y": None, "orient": None}
         placed = re.search(r"\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
         if placed:
@@ -81,6 +85,9 @@ def read_def(path):
             component["x"], component["y"] = int(placed.group(2)), int(placed.group(3))
             component["orient"] = placed.group(4)
         design["components"].append(component)
+    if len(design["components"]) != int(section.group(1)):
+        raise ValueError(f"{path}: COMPONENTS declares {section.group(1)} entries and holds "
+                         f"{len(design['components'])}")
 
     section = re.search(r"^PINS\s+\d+\s*;(.*?)^END PINS", text, re.S | re.M)
     for entry in (section.group(1).split(";") if section else []):
@@ -157,7 +164,7 @@ def core_polygon(design):
 
 def measure(design, sizes):
     dbu = design["dbu"]
-    cells = taps = macros = 0.0
+    cells = taps = macros = left_out = 0.0
     unknown = set()
     for component in design["components"]:
         if component["master"] not in sizes:
@@ -171,11 +178,13 @@ def measure(design, sizes):
             taps += area
         elif not component["master"].startswith(PHYSICAL_ONLY):
             cells += area
+        else:
+            left_out += area
     if unknown:
         raise ValueError(f"no LEF size for {', '.join(sorted(unknown))}")
     core = polygon_area(core_polygon(design)) / dbu / dbu
     return {"cell_area_um2": cells, "tap_area_um2": taps, "macro_area_um2": macros, "core_area_um2": core,
-            "utilization_pct": 100 * (cells + taps + macros) / core}
+            "utilization_pct": 100 * (cells + taps + macros) / core, "filler_area_um2": left_out}
 
 
 def main():
@@ -184,10 +193,17 @@ def main():
     parser.add_argument("--lef", nargs="*", default=None, help="LEF files with the cell sizes")
     args = parser.parse_args()
     try:
-        figures = measure(read_def(args.layout), read_lef_sizes(args.lef or platform_lefs()))
+        design = read_def(args.layout)
+        if len(design["die"]) != 6:
+            raise ValueError(f"the die has {len(design['die'])} corners, not the six of the L")
+        figures = measure(design, read_lef_sizes(args.lef or platform_lefs()))
+        if figures["cell_area_um2"] == 0 or figures["macro_area_um2"] == 0:
+            raise ValueError("no standard cells or no macros placed")
     except (OSError, ValueError, KeyError) as error:
         print(f"utilization: cannot measure {args.layout}: {error}")
         return 1
+
+    print(f"utilization of the L core by standard cells, taps and SRAM macros in {args.layout}, fillers and decaps left out")
     for name, value in figures.items():
         print(f"{name:18s} {value:12.1f}")
     return 0
