@@ -181,5 +181,6 @@ signoff: handoff flow-check scan-flush scan-flush-bad reset-x reset-x-bad
 	signoff run signoff/staurolite_tq.toml -j 8
 
 include flow/handoff.mk
+include flow/measure.mk
 
 FORCE:

@@ -72,6 +72,7 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 | `make final gds` | clock tree, global and detailed routing, the three ECO rounds (functional, shift mode, functional again), final database and GDS |
 | `make handoff` | GDS, LEF, netlist, SS and FF Liberty, SPEF and SDC into `build/handoff` |
 | `make scan-flush scan-flush-bad` | the chain flush on the final netlist, and its failure on a copy with one chain cut |
+| `make measure measure-bad` | clock insertion and skew by mode, corner and clock, hold buffers by path class, L utilization and SLVT share of `final.odb`, `final.spef` and `final.def` in `FLOW_BUILD` (each overridable as `MEASURE_ODB`, `MEASURE_SPEF`, `MEASURE_DEF`) into `reports/measure`, and each of these scripts failing on a bad input made from those files |
 | `make reset-x reset-x-bad` | the four-state reset check in Icarus, and its failure on a copy without one reset |
 | `make signoff` | everything to GDS and the views, the project's own checks and `signoff run` |
 | `make cases` | regenerates `tests/cases` from the reference model |
@@ -90,6 +91,6 @@ only when the content of its inputs changes.
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | yosys and OpenROAD stage scripts, ECO rounds included |
-| `scripts/` | the project's own checks (SLVT share, L utilization, floorplan targets, scan flush, reset check, clock report) |
+| `scripts/` | the project's own checks (SLVT share, L utilization, floorplan targets, scan flush, reset check, clock report) and measurements (clock insertion by mode, hold buffers by path class) |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | run table, run records with report excerpts and layout pictures, `signoff.csv` |
