@@ -18,7 +18,7 @@ define measure_step
 		|| (tail -20 $(2); false)
 endef
 
-measure:
+measure: $(MEASURE_ODB)
 	@mkdir -p $(MEASURE_DIR)
 	@rm -f $(MEASURE_DIR)/times.txt
 	$(call measure_step,clock_func,$(MEASURE_DIR)/clock_func.log,$(measure_session) MEASURE_SDC=constraints/func.sdc \
@@ -42,7 +42,7 @@ endef
 # Bad inputs, made from the good ones: a SPEF cut off at 60% of its lines, a SPEF whose
 # names are all another design's, a DEF whose die fills the notch, a DEF cut off inside
 # its components, and a DEF with every L and R cell swapped for its SL twin
-measure-bad:
+measure-bad: $(MEASURE_ODB)
 	@mkdir -p $(MEASURE_BAD)
 	@head -n $$(( $$(wc -l < $(MEASURE_SPEF)) * 6 / 10 )) $(MEASURE_SPEF) > $(MEASURE_BAD)/truncated.spef
 	@sed -e 's/^\*DESIGN ".*"/*DESIGN "other_block"/' -e 's/^\(\*[0-9][0-9]*\) /\1 other_/' \
