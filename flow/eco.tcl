@@ -87,7 +87,10 @@ set setup_open [expr {$eco_mode eq "func" && $setup_before < $setup_margin}]
 if {[llength $open_ports] == 0 && !$setup_open && $hold_before >= $hold_margin} {
     puts "$eco_name: nothing to repair"
     file copy -force $build_dir/$eco_input.odb $build_dir/$eco_name.odb
-    return
+    set report [open $report_dir/$eco_name.txt a]
+    puts $report "nothing to repair, $eco_input.odb written on as $eco_name.odb"
+    close $report
+    exit 0
 }
 
 set block [ord::get_db_block]
