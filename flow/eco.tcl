@@ -16,6 +16,8 @@ switch $eco_round {
     default { error "eco: no round $eco_round" }
 }
 
+# Shift mode repairs hold only and loads FF alone, so that the port budgets count from
+# the register that sign-off picks at that corner as nearest the clock's mean
 set slow_libs $macro_libs
 set fast_libs $macro_libs
 foreach flavour $place_flavours {
@@ -26,33 +28,37 @@ foreach flavour $place_flavours {
     }
 }
 read_db $build_dir/$eco_input.odb
-define_scene ss -liberty $slow_libs
-define_scene ff -liberty $fast_libs
+set eco_scenes [expr {$eco_mode eq "func" ? {ss ff} : {ff}}]
+foreach scene $eco_scenes {
+    define_scene $scene -liberty [expr {$scene eq "ss" ? $slow_libs : $fast_libs}]
+}
 source $flow_dir/timing.tcl
-set ::clock_tree_built 1
-read_constraints constraints/$eco_mode.sdc
-set_propagated_clock [all_clocks]
 
 # Margins in ps above sign-off's zero, since sign-off extracts at its own RC
 # corners and this stage at the single typical one
 set setup_margin 5
 set hold_margin 10
 set slew_margin 15
-set port_buffer_cell BUFx2_ASAP7_75t_R
 
-# Extraction runs in a session of its own and the SPEF is read for both scenes
+# Extraction runs in a session of its own, and its SPEF is read for every scene
 proc extract_both {odb} {
     global build_dir
     set ::env(EXTRACT_ODB) $odb
     set ::env(EXTRACT_SPEF) $build_dir/$::eco_name.spef
     exec [info nameofexecutable] -no_init -no_splash -exit $::flow_dir/extract.tcl \
         >@ stdout 2>@ stderr
-    foreach scene {ss ff} {
+    foreach scene $::eco_scenes {
         read_spef -corner $scene $build_dir/$::eco_name.spef
     }
 }
 
+# Parasitics before constraints, since the port budgets count from the register
+# nearest the mean clock arrival, which the wires decide
 extract_both $build_dir/$eco_input.odb
+set ::clock_tree_built 1
+read_constraints constraints/$eco_mode.sdc
+set_propagated_clock [all_clocks]
+
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 puts [format "$eco_name: before repair, $eco_mode mode, setup %.1f ps, hold %.1f ps" $setup_before $hold_before]
@@ -84,7 +90,13 @@ puts $report "ports without a buffer of their own: [llength $open_ports]"
 close $report
 
 set setup_open [expr {$eco_mode eq "func" && $setup_before < $setup_margin}]
-if {[llength $open_ports] == 0 && !$setup_open && $hold_before >= $hold_margin} {
+set drv_open 0
+if {$eco_mode eq "func"} {
+    set checks [sta::redirect_string_begin; report_check_types -max_slew -max_capacitance -violators; sta::redirect_string_end]
+    set drv_open [regexp {VIOLATED} $checks]
+}
+puts "$eco_name: slew or capacitance violations: $drv_open"
+if {[llength $open_ports] == 0 && !$setup_open && !$drv_open && $hold_before >= $hold_margin} {
     puts "$eco_name: nothing to repair"
     file copy -force $build_dir/$eco_input.odb $build_dir/$eco_name.odb
     set report [open $report_dir/$eco_name.txt a]
@@ -111,6 +123,10 @@ foreach bterm $open_ports {
     set box [$bterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    # An input with many loads gets a stronger buffer, since repair_design here sees
+    # no wire on the new net
+    set loads [llength [[$bterm getNet] getITerms]]
+    set port_buffer_cell [expr {[$bterm getIoType] eq "INPUT" && $loads > 4 ? "BUFx6f_ASAP7_75t_R" : "BUFx2_ASAP7_75t_R"}]
     insert_buffer -net [get_nets -quiet [[$bterm getNet] getName]] -buffer_cell $port_buffer_cell \
         -location [list $x $y] -buffer_name port_buffer_$index -net_name port_net_$index
     # An output port keeps only the buffer: its other loads move to the buffer's input
