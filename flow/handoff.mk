@@ -1,8 +1,9 @@
 # GDS, scan flush and hand-off views of the routed block; included by the Makefile
 
 HANDOFF := build/handoff
+VIEWS := views
 
-.PHONY: gds scan-flush scan-flush-bad handoff
+.PHONY: gds scan-flush scan-flush-bad handoff views
 
 # Layout
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
@@ -24,13 +25,17 @@ scan-flush-bad: $(BUILD)/final.odb scripts/scan_flush
 		echo "scan-flush-bad: the cut chain fails, as it must"; \
 	else echo "scan-flush-bad: the cut chain was not caught (exit $$status)"; false; fi
 
-# Timing models, one corner a session; the slow session also writes the LEF and the SDC
-handoff_inputs := $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl constraints/func.sdc
+# Timing models, one corner a session; the slow session also writes the LEF and the
+# functional SDC, and a session of its own the shift SDC
+handoff_inputs := $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 
 $(HANDOFF)/staurolite_tq_%.lib: $(handoff_inputs)
-	$(call run_logged,handoff_$*,env HANDOFF_CORNER=$* HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl)
+	$(call run_logged,handoff_$*,env HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl)
 
-$(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq.sdc: $(HANDOFF)/staurolite_tq_ss.lib
+$(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_func.sdc: $(HANDOFF)/staurolite_tq_ss.lib
+
+$(HANDOFF)/staurolite_tq_shift.sdc: $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl constraints/shift.sdc $(common_scripts)
+	$(call run_logged,handoff_shift,env HANDOFF_CORNER=ss HANDOFF_MODE=shift HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl)
 
 $(HANDOFF)/staurolite_tq.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
@@ -40,8 +45,25 @@ $(HANDOFF)/staurolite_tq.v: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.v $@
 
+# ASAP7 has one set of extraction rules, so one SPEF serves the slow and the fast corner
 $(HANDOFF)/staurolite_tq.spef: $(BUILD)/final.odb
 	@mkdir -p $(@D)
 	cp $(BUILD)/final.spef $@
 
-handoff: $(addprefix $(HANDOFF)/staurolite_tq,.gds .lef .v _ss.lib _ff.lib .spef .sdc)
+# Scan chains traced from the final netlist
+$(HANDOFF)/staurolite_tq_scan.txt: $(BUILD)/final.odb scripts/scan_description
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_description $(BUILD)/final.v --stitch $(BUILD)/scan_chains.txt \
+		--summary $@ --cells $(HANDOFF)/staurolite_tq_scan_cells.txt
+
+handoff_views := $(addprefix $(HANDOFF)/staurolite_tq,.gds .lef .v _ss.lib _ff.lib .spef _func.sdc _shift.sdc _scan.txt)
+
+handoff: $(handoff_views)
+
+# Committed copies of the small text views, which sign-off compares with the built ones
+committed_views := staurolite_tq.lef staurolite_tq_ss.lib staurolite_tq_ff.lib staurolite_tq_func.sdc \
+	staurolite_tq_shift.sdc staurolite_tq_scan.txt
+
+views: $(addprefix $(HANDOFF)/,$(committed_views))
+	@mkdir -p $(VIEWS)
+	cp $^ $(VIEWS)/

@@ -1,9 +1,10 @@
-# Hand-off views of the routed block, one corner a session
+# Hand-off views of the routed block, one corner and one mode a session
 source [file dirname [info script]]/settings.tcl
 
 set build_dir $::env(FLOW_BUILD)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 file mkdir $handoff_dir
 set_thread_count $stage_threads
 
@@ -20,36 +21,39 @@ foreach lib $macro_libs {
 }
 read_db $build_dir/final.odb
 source [file dirname [info script]]/timing.tcl
-read_spef $build_dir/final.spef
 
 # Constraints without the driving cell, which write_timing_model would otherwise
 # count into every arc from an input
-set handoff_sdc $handoff_dir/func_$corner.sdc
-set source [open constraints/func.sdc]
+set handoff_sdc $handoff_dir/${mode}_$corner.sdc
+set source [open constraints/$mode.sdc]
 set constraints [read $source]
 close $source
 set stripped [regsub -all -line {^set_driving_cell .*$} $constraints ""]
 if {$stripped eq $constraints} {
-    error "handoff: constraints/func.sdc sets no driving cell, so nothing was taken out"
+    error "handoff: constraints/$mode.sdc sets no driving cell, so nothing was taken out"
 }
 set copy [open $handoff_sdc w]
 puts -nonewline $copy $stripped
 close $copy
 
-# Functional mode as written, with scan_en held, which the flow's own reader
-# frees. The hand-off SDC is written before the tree is taken into account, so
-# its budgets name the clock ports only and no register inside the block.
+# The mode as written, with scan_en held, which the flow's own reader frees. The
+# hand-off SDC is written before the tree is taken into account, so its budgets
+# name the clock ports only and no register inside the block.
 read_sdc $handoff_sdc
 if {$corner eq "ss"} {
-    write_sdc -no_timestamp $handoff_dir/$design_top.sdc
+    write_sdc -no_timestamp $handoff_dir/${design_top}_$mode.sdc
 }
 
-set ::clock_tree_built 1
-read_sdc $handoff_sdc
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $handoff_dir/${design_top}_$corner.lib
+# Timing model of functional mode
+if {$mode eq "func"} {
+    read_spef $build_dir/final.spef
+    set ::clock_tree_built 1
+    read_sdc $handoff_sdc
+    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $handoff_dir/${design_top}_$corner.lib
+}
 
-# LEF from the slow session
-if {$corner eq "ss"} {
+# LEF from the slow functional session
+if {$mode eq "func" && $corner eq "ss"} {
     # The abstract covers the whole box. The kit's technology LEF has no OVERLAP
     # layer, so the L is carried by the obstructions, which leave the notch free.
     set lef_file $handoff_dir/$design_top.lef
@@ -74,12 +78,70 @@ if {$corner eq "ss"} {
     set south_arm [format "RECT 0 0 %.3f %.3f ;" $width $notch_y]
     set west_arm [format "RECT 0 %.3f %.3f %.3f ;" $notch_y $notch_x $height]
 
+    # Supply straps on the chip grid's layers. Nothing else of the block lies on M8 and
+    # above, so the straps become pins and those layers stay open for the chip grid.
+    set grid_layers {M8 M9}
+    set open_layers {M8 M9 Pad}
+    set strap_lines [dict create]
+    foreach net_name {VDD VSS} {
+        set lines {}
+        foreach layer $grid_layers {
+            set rects {}
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                        lappend rects [format "        RECT %.3f %.3f %.3f %.3f ;" \
+                            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+                    }
+                }
+            }
+            if {[llength $rects] == 0} {
+                error "handoff: $net_name has no strap on $layer"
+            }
+            lappend lines "      LAYER $layer ;" {*}[lsort $rects]
+        }
+        dict set strap_lines $net_name $lines
+    }
+
     set source [open $lef_file]
     set lines [split [read $source] "\n"]
     close $source
     set cut 0
+    set pin ""
+    set in_obstruction 0
+    set skipping 0
     set output [open $lef_file w]
     foreach line $lines {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+            set pin ""
+        } elseif {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        }
+
+        # Supply ports: the straps from the database take the place of the abstract's own shapes
+        if {[dict exists $strap_lines $pin] && [regexp {^\s*PORT\s*$} $line]} {
+            puts $output $line
+            puts $output [join [dict get $strap_lines $pin] "\n"]
+            set skipping 1
+            continue
+        }
+        if {$skipping && $pin ne "" && [regexp {^\s*END\s*$} $line]} {
+            set skipping 0
+        }
+
+        # Obstructions: none from M8 up, the rest cut to the L
+        if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set skipping [expr {$layer in $open_layers}]
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set skipping 0
+        }
+        if {$skipping} {
+            continue
+        }
         if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent left bottom right top]
             && $left == 0 && $bottom == 0 && abs($right - $width) < 0.001 && abs($top - $height) < 0.001} {
             puts $output "$indent$south_arm"
@@ -93,5 +155,5 @@ if {$corner eq "ss"} {
     if {$cut == 0} {
         error "handoff: $lef_file has no obstruction over the whole box to cut to the L"
     }
-    puts "handoff: $cut obstructions cut to the L, notch from ($notch_x, $notch_y)"
+    puts "handoff: $cut obstructions cut to the L, notch from ($notch_x, $notch_y), supply pins on $grid_layers"
 }
