@@ -1,9 +1,10 @@
 # GDS, scan flush and hand-off views of the routed block; included by the Makefile
 
 HANDOFF := build/handoff
+CHECKS := $(HANDOFF)/checks
 VIEWS := views
 
-.PHONY: gds scan-flush scan-flush-bad handoff views
+.PHONY: gds scan-flush scan-flush-bad handoff handoff-check handoff-bad lef-check liberty-check views
 
 # Layout
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
@@ -67,3 +68,33 @@ committed_views := staurolite_tq.lef staurolite_tq_ss.lib staurolite_tq_ff.lib s
 views: $(addprefix $(HANDOFF)/,$(committed_views))
 	@mkdir -p $(VIEWS)
 	cp $^ $(VIEWS)/
+
+# The views read back: the LEF against the database, each model against flat timing
+lef-check: $(HANDOFF)/staurolite_tq.lef $(BUILD)/final.odb scripts/lef_check.tcl
+	@mkdir -p $(CHECKS)
+	env LEF_CHECK_FILE=$< FLOW_BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit scripts/lef_check.tcl \
+		| grep "^lef check" | tee $(CHECKS)/lef_check.txt; \
+	grep -q "^lef check: PASS" $(CHECKS)/lef_check.txt
+
+liberty-check: $(HANDOFF)/staurolite_tq_ss.lib $(HANDOFF)/staurolite_tq_ff.lib $(HANDOFF)/staurolite_tq_func.sdc \
+		$(BUILD)/final.odb scripts/liberty_check scripts/liberty_check.tcl
+	@mkdir -p $(CHECKS)
+	@failed=0; \
+	for corner in ss ff; do \
+		$(PYTHON) scripts/liberty_check --corner $$corner --lib $(HANDOFF)/staurolite_tq_$$corner.lib \
+			--netlist $(BUILD)/final.v --spef $(BUILD)/final.spef --sdc $(HANDOFF)/staurolite_tq_func.sdc \
+			--work $(CHECKS)/liberty_$$corner > $(CHECKS)/liberty_$$corner.txt; \
+		status=$$?; cat $(CHECKS)/liberty_$$corner.txt; \
+		[ $$status -eq 0 ] || failed=1; \
+	done; \
+	[ $$failed -eq 0 ]
+
+handoff-check: lef-check liberty-check
+
+# Each check must fail on a bad copy of its view, built here at run time
+handoff-bad: $(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_ss.lib $(HANDOFF)/staurolite_tq_func.sdc \
+		$(BUILD)/final.odb scripts/handoff_bad scripts/lef_check.tcl scripts/liberty_check scripts/liberty_check.tcl \
+		scripts/scan_description
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/handoff_bad --handoff $(HANDOFF) --build $(BUILD) --work $(CHECKS)/bad \
+		| tee $(CHECKS)/handoff_bad.txt
