@@ -49,7 +49,18 @@ if {$mode eq "func"} {
     read_spef $build_dir/final.spef
     set ::clock_tree_built 1
     read_sdc $handoff_sdc
-    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $handoff_dir/${design_top}_$corner.lib
+    set lib_file $handoff_dir/${design_top}_$corner.lib
+    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $lib_file
+    set source [open $lib_file]
+    set model [read $source]
+    close $source
+    set comment "Timing model of $design_top at [string toupper $corner], written by flow/handoff.tcl from the final database"
+    if {![regsub {comment\s*:\s*"";} $model "comment : \"$comment\";" model]} {
+        error "handoff: $lib_file has no comment attribute to fill"
+    }
+    set output [open $lib_file w]
+    puts -nonewline $output $model
+    close $output
 }
 
 # LEF from the slow functional session
@@ -109,9 +120,10 @@ if {$mode eq "func" && $corner eq "ss"} {
     close $source
     set cut 0
     set pin ""
+    set output [open $lef_file w]
+    puts $output "# Abstract of $design_top, written by flow/handoff.tcl from the final database"
     set in_obstruction 0
     set skipping 0
-    set output [open $lef_file w]
     foreach line $lines {
         if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
             set pin $name

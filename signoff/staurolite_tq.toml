@@ -91,6 +91,32 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flip-flops after synthesis, and the chains are stitched after placement"
 
+# Hand-off views kept in views/, each compared with the copy that make handoff builds.
+# GDS, netlist and SPEF stay out of the repository.
+[[rebuilt]]
+committed = "views/staurolite_tq.lef"
+built = "build/handoff/staurolite_tq.lef"
+
+[[rebuilt]]
+committed = "views/staurolite_tq_ss.lib"
+built = "build/handoff/staurolite_tq_ss.lib"
+
+[[rebuilt]]
+committed = "views/staurolite_tq_ff.lib"
+built = "build/handoff/staurolite_tq_ff.lib"
+
+[[rebuilt]]
+committed = "views/staurolite_tq_func.sdc"
+built = "build/handoff/staurolite_tq_func.sdc"
+
+[[rebuilt]]
+committed = "views/staurolite_tq_shift.sdc"
+built = "build/handoff/staurolite_tq_shift.sdc"
+
+[[rebuilt]]
+committed = "views/staurolite_tq_scan.txt"
+built = "build/handoff/staurolite_tq_scan.txt"
+
 [power]
 workload = "test=workload"
 # The sustained window: from the first header taken to the last level beat sent,
