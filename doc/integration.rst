@@ -1,107 +1,253 @@
 Integration notes
 =================
 
-``staurolite_tq`` is delivered as a flat hard macro with an L-shaped outline. The chip
-places the entropy coder in the notch at the northeast corner, and four instances of the
-block serve 8K60 mode decision. This note covers what the chip needs from the block and
-what the block expects of the chip. Port behaviour is in :doc:`interface`.
+``staurolite_tq`` is delivered as a flat hard macro with an L-shaped outline, built at
+two transform lanes. The chip carries four instances for 8K60 mode decision and places
+an entropy coder in the notch at the northeast corner of each, where the level stream
+leaves on the notch's inner edges. These notes cover what the chip needs from the block
+and what the block expects of the chip. Port behaviour is specified in :doc:`interface`
+and the function in :doc:`plan`.
+
+The tables below are written by ``scripts/integration_figures`` from the hand-off views
+and the reports of one run, and each names that run. They are committed together with
+the generator under ``doc/integration/``. After a new run, ``make integration-figures
+RUN="run rNN final database"`` writes them again. The present tables come from the
+run r06 routed database, which stands in for the final database until the ECO rounds of
+that run are complete, so every measured figure here must be refreshed from the final
+run before release.
 
 Views
 -----
 
-``make handoff`` builds every view from the routed database into ``build/handoff``.
+``make handoff`` builds every view from the final database into ``build/handoff``. The
+small text views are also committed under ``views/`` (``make views`` copies them there),
+and sign-off's ``rebuilt`` check compares each committed copy with the one just built,
+so a change in the layout that alters a view cannot pass unnoticed. GDS, netlist and
+SPEF are large build products, which the project keeps out of the repository.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 28 12 60
 
-   * - View
+   * - File
+     - Committed
      - Contents
    * - ``staurolite_tq.gds``
-     - layout, with the L outline as built
+     - no
+     - layout with the L outline as built
    * - ``staurolite_tq.lef``
-     - abstract with the L outline, pins and obstructions on M1 to M7, supply pins on M9
+     - yes
+     - abstract with the L outline as obstructions on M1 to M7, signal pins on M4 and M5,
+       and every M8 and M9 supply strap as a pin
    * - ``staurolite_tq.v``
-     - final netlist
+     - no
+     - final netlist, without taps and fillers
    * - ``staurolite_tq_ss.lib``, ``staurolite_tq_ff.lib``
-     - timing models at SS (0.63 V, 100 C) and FF, each written in a session with one
-       corner loaded and from constraints without a driving cell
+     - yes
+     - functional-mode timing models at SS (0.63 V, 100 C) and FF, each written in a
+       session with one corner loaded and from constraints without a driving cell
    * - ``staurolite_tq.spef``
+     - no
      - parasitics of the routed block
-   * - ``staurolite_tq.sdc``
-     - functional-mode constraints at the block's ports
+   * - ``staurolite_tq_func.sdc``, ``staurolite_tq_shift.sdc``
+     - yes
+     - the constraints of each mode at the block's ports, in ps and fF
+   * - ``staurolite_tq_scan.txt``
+     - yes
+     - scan chains traced from the final netlist, with the cell order in
+       ``staurolite_tq_scan_cells.txt`` beside it
 
-Pins and neighbours
--------------------
+ASAP7 has a single set of extraction rules, so there is no maximum or minimum RC corner
+to extract. The one SPEF serves the slow and the fast corner alike, as it does in the
+block's own sign-off, and the 5% net derate of the constraints is the only allowance for
+wire variation. The chip must read it for both corners.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 30 35 35
+``make handoff-check`` reads the views back. The LEF check compares outline, pins and
+straps with the final database. The Liberty check times every port group through each
+model in a top that holds one instance, and flat through the final netlist with its
+SPEF, and requires both to agree within 5 ps and every budget to be met. ``make
+handoff-bad`` shows that each check rejects a bad copy of its view.
 
-   * - Pins
-     - Edge
-     - Neighbour
-   * - ``clk``, ``rst_n``, ``res_*``
-     - west edge, middle third
-     - residual source
-   * - ``lvl_*``
-     - notch's south and west edges, near the inner corner
-     - entropy coder
-   * - ``reg_*``, ``reg_clk``, ``reg_rst_n``
-     - southwest corner
-     - register bus
-   * - ``scan_*``, ``test_mode``
-     - south edge
-     - test controller
+Outline and pins
+----------------
 
-Every switching port has a buffer of its own beside its pin, and the clock ports drive
-the roots of the block's trees.
+.. include:: integration/pins.rst
 
-Timing budgets at the ports count from the mean clock arrival at the block's registers.
-The chip's clock tree should deliver ``clk`` to the block pin so that the source and the
-entropy coder see the budgets below.
+Every pin is 0.24 um deep and 0.024 um wide, centred on a track of its layer. Pins on
+vertical edges use M4 and pins on horizontal edges M5. On the notch's inner edges the pins
+lie inside the block and reach to its edge, starting 1 um from the inner corner, so that
+the entropy coder meets ``lvl_ready`` and ``lvl_data[31:0]`` along the south edge of the
+notch and ``lvl_valid`` and ``lvl_data[63:32]`` up its west edge.
+
+Power grid
+----------
+
+The block has one supply pair, ``VDD`` and ``VSS``. Rails run on M1 and M2 and straps on
+M5 to M7. M8 and M9 carry straps of 1.6 um on the chip grid's pitch of 21.6 um, with
+``VDD`` and ``VSS`` half a pitch apart, and nothing else of the block lies on M8 or
+above. The LEF gives every M8 and M9 strap as a pin of its net and no obstruction on
+those layers, so the chip's own M8 and M9 straps continue straight over the block when
+they lie on the block's straps. The chip connects there, over the whole length of each
+strap. An instance must therefore be placed so that the chip's ``VSS`` straps fall on
+the centres below (and ``VDD`` on those half a pitch on), and no chip strap of the other
+net may cross the block.
+
+.. include:: integration/grid.rst
+
+The drop is sign-off's static analysis of the block alone, fed at its M9 pins with ideal
+supplies, at the power of the testbench's sustained workload and the stated SRAM powers.
+The drop of the chip grid up to those pins adds to it, so the chip's share of the 3%
+limit of the specification is the last column.
+
+Clocks
+------
+
+``clk`` and ``reg_clk`` are asynchronous, and ``clk`` must run at least four times as fast
+as ``reg_clk``. The chip delivers each clock to its pin. Insertion delay below counts from
+the pin with the specification's ``BUFx4`` driving it, includes the 5% derate and is taken
+midway between the early and the late arrival. The
+scan shift mode uses the same trees with every clock gate held open, so its insertion
+equals that of functional mode.
+
+.. include:: integration/clocks.rst
+
+Skew covers every register and SRAM clock pin. The SRAMs are tapped off the tree on
+their own and lie furthest from the mean. The registers on port paths stay within 30 ps
+of the mean, which the last column shows.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the block's registers, not from the clock
+pin. If the chip delivers ``clk`` to the block's pin one mean insertion delay earlier
+than to the registers of the residual source and the entropy coder, their clock edges
+line up with the block's. The source then has the input budget from its own clock edge
+to the block's pin, and the entropy coder has the output budget from the block's pin to
+its registers, setup time included. The budgets are those of the specification:
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Input budget
-     - Output budget
+     - Input
+     - Output
+     - Clock
    * - residual stream
      - 450 ps
      - 450 ps
+     - ``clk``
    * - level stream
      - 400 ps (``lvl_ready``)
      - 350 ps
-   * - register port (``reg_clk``)
+     - ``clk``
+   * - register port
+     - 2.0 ns (``reg_req``)
+     - 2.0 ns
+     - ``reg_clk``
+   * - scan ports in functional mode, chains 0 to 6
+     - 500 ps
+     - 500 ps
+     - ``clk``
+   * - scan ports in functional mode, chain 7
      - 2.0 ns
      - 2.0 ns
-   * - scan (shift mode, 5 ns)
+     - ``reg_clk``
+   * - every port in shift mode
      - 2.0 ns
      - 2.0 ns
+     - either
 
-``lvl_ready`` is the tightest input. It reaches one stall register in every unit group
-across both arms of the L within the same cycle, so the entropy coder should drive it
-from a register close to the notch.
+Every input and output has a hold budget of zero from the same mean arrival. ``reg_write``,
+``reg_addr`` and ``reg_wdata`` are held by the master until ``reg_ack`` and go straight
+to capture registers in ``clk``, so they carry no budget but a bound of 1.0 ns inside the
+block, ignoring clock latency. ``rst_n`` and ``reg_rst_n`` are asynchronous and carry the
+same bound.
 
-Clocks and resets
------------------
+The table below gives the slack of each port group against these budgets and the
+clock-to-output delays from the clock pin, at a load of 4 fF, first timed flat and then
+through the model. Flat, the groups ``reg_fields`` and ``resets`` show the slack against
+the 1.0 ns bound.
 
-``clk`` and ``reg_clk`` are asynchronous, and ``clk`` must run at least four times as
-fast as ``reg_clk``. Each has its own active-low reset. A reset may be applied to one
-domain alone at any time (see :doc:`interface` for what each does). In test mode the
-resets follow their pins directly.
+.. include:: integration/ports.rst
 
-Power
------
+Every budget is met at both corners, flat and through the model. The models, however,
+do not agree with flat timing within the 5 ps that the Liberty check asks, and the check
+fails. We found three causes. ``write_timing_model`` takes the SDC's derates out while it
+characterizes, so the setup and hold figures at the inputs lack the block's own 5% OCV
+and read up to 31 ps optimistic at SS. Each output has one clock-to-output table, from
+the latest path, and no separate earliest one, so hold at the chip's receiving registers
+reads up to 88 ps optimistic through the model. Each output pin also carries a
+capacitance of its own (11.7 fF for ``lvl_valid`` at SS), which the timer adds to the
+chip's load. In a copy of the SS model with those capacitances set to zero, the latest
+clock-to-output of ``reg_out`` came within 0.3 ps of flat timing, but that of
+``lvl_out`` was then 46 ps short. Until the models pass, the chip must time the paths to and from the block's
+ports flat, with the block's netlist and SPEF, or keep the differences in the table as
+margin. The model's setup arcs on the access fields and the resets stand for the 1.0 ns
+bound only as a setup time to ``clk``, and those pins must keep a bound of their own at
+the chip.
 
-The block has one supply pair, ``VDD`` and ``VSS``, on M9 straps that follow the chip
-grid's pitch. M8 and M9 above the block carry only the grid. Signals stay on M1 to M7.
-The block's static IR drop is measured from its own M9 pins, and the whole 3% budget of
-the specification is used at this level, so the chip grid must deliver the supply to the
-M9 pins with no further drop allowed by this budget.
+Resets
+------
 
-Run r04 does not meet that budget yet. With the stated macro powers it measured 3.54% on
-VDD, at the supply pins of the 64x64 SRAMs, where their M4 bars join the grid through
-few cuts. Standard cells stay within 1.6%. A trial with denser M5 straps over the SRAMs
-read 2.01% on VDD and 1.83% on VSS (see ``runs/r04_signoff``).
+Each domain has its own active-low reset pin, and either may fall at any time, also for
+less than a cycle. The logic of a domain enters reset at the second edge of its clock
+after the pin falls and leaves it at the fourth edge after the pin rises, so both clocks
+must run while their reset is applied. A reset of ``clk`` alone discards every region in
+flight and clears ``CONTROL``, and the rate tables keep their contents. A reset of
+``reg_clk`` alone leaves the streams untouched. :doc:`interface` gives the full
+behaviour.
+
+At power-up the chip should follow this sequence:
+
+#. Start both clocks, and take ``rst_n`` and ``reg_rst_n`` low, in either order.
+#. Release both pins. ``reg_ack`` stays low until the ``clk`` domain has left reset.
+#. Load both rate tables, low half before high half for every entry, while
+   ``CONTROL.ENABLE`` is still 0. The tables have no reset.
+#. Write ``CONTROL.ENABLE`` to 1. The block then takes headers on the residual stream.
+
+``test_mode`` must be 0 in operation. With ``test_mode`` at 1 the reset synchronizers are
+bypassed and the reset pins act directly, which only a tester should use.
+
+Scan
+----
+
+The block has eight chains, stitched after placement by location within each clock
+branch. Shift needs ``scan_en`` at 1 and ``test_mode`` at 1, with both clocks from the
+tester at up to 200 MHz. Every scan flip-flop has only an inverted output, so a chain's
+output is the input delayed by its length and inverted once for each flip-flop. The
+clearing stages of the two reset synchronizers have no scan twin and sit inside chains
+behind a scan multiplexer, never at a chain's end.
+
+.. include:: integration/scan.rst
+
+``make scan-flush`` shifts a pattern through every chain of the final netlist in
+Verilator and checks length and polarity.
+
+Orientation
+-----------
+
+Each instance must keep its layers' directions. Rotated by 90 degrees, the M4 pins would
+lie on horizontal edges and the M8 and M9 straps would cross the chip grid, so only R0,
+MX, MY and R180 are possible. The table gives, for each, where the origin must fall for
+the signal pins to lie on the kit's tracks and where the first ``VSS`` straps then lie.
+
+.. include:: integration/orientations.rst
+
+The last column must equal the offset of the chip's own ``VSS`` straps on the 0.048 um
+track grid. It differs by 8 nm between R0 and the mirrored orientations, so one chip grid
+can serve instances of one orientation only, unless pins are allowed off their tracks.
+All four instances should therefore be placed in the same orientation, R0 as planned,
+with the entropy coder in each notch at the northeast.
+
+Throughput and latency
+----------------------
+
+An instance takes one region every 512 cycles of ``clk``, leaving out stalled cycles, as
+the testbench's sustained workload measured at two lanes (run r05). At 1.0 GHz it decides
+1.95 million regions a second and four instances 7.81 million. 8K60 video has 7.78 million 16x16 regions of
+luma a second (7680 x 4320 x 60 / 256), which the four instances cover with 0.5% to
+spare, and only while ``lvl_ready`` stays high. The level stream of a region starts 670
+cycles after its last residual sample with ``lvl_ready`` high, as the testbench's
+``latency`` run measured (run r05), against a limit of 720 cycles. Each refused level
+beat stalls the whole engine for one cycle, so the entropy coder's backpressure adds to
+both figures cycle for cycle.

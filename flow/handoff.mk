@@ -4,7 +4,7 @@ HANDOFF := build/handoff
 CHECKS := $(HANDOFF)/checks
 VIEWS := views
 
-.PHONY: gds scan-flush scan-flush-bad handoff handoff-check handoff-bad lef-check liberty-check views
+.PHONY: gds scan-flush scan-flush-bad handoff handoff-check handoff-bad lef-check liberty-check views integration-figures
 
 # Layout
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
@@ -98,3 +98,17 @@ handoff-bad: $(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_ss.lib $(HAND
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/handoff_bad --handoff $(HANDOFF) --build $(BUILD) --work $(CHECKS)/bad \
 		| tee $(CHECKS)/handoff_bad.txt
+
+# Clock insertion and skew of each mode, for the integration notes
+$(CHECKS)/clock_%.txt: $(BUILD)/final.odb scripts/mode_clock_report.tcl scripts/clock_report.tcl constraints/%.sdc \
+		flow/timing.tcl $(common_scripts)
+	@mkdir -p $(CHECKS)
+	$(call run_logged,clock_$*,env CLOCK_MODE=$* CLOCK_REPORT_FILE=$@ $(OPENROAD) -no_init -no_splash -exit scripts/mode_clock_report.tcl)
+
+# Tables of doc/integration.rst from the views, the checks and sign-off's ir check.
+# Run after handoff-check and a sign-off run, and name the run, as in RUN="run r07 final database".
+IR_REPORT ?= build/signoff/staurolite_tq/report.json
+
+integration-figures: $(handoff_views) $(CHECKS)/clock_func.txt $(CHECKS)/clock_shift.txt scripts/integration_figures
+	@test -n "$(RUN)" || (echo 'integration-figures: name the run, as in RUN="run r07 final database"'; false)
+	$(PYTHON) scripts/integration_figures --run "$(RUN)" --handoff $(HANDOFF) --ir-report $(IR_REPORT) --out doc/integration
