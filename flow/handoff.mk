@@ -33,7 +33,11 @@ handoff_inputs := $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl constraint
 $(HANDOFF)/staurolite_tq_%.lib: $(handoff_inputs)
 	$(call run_logged,handoff_$*,env HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl)
 
-$(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_func.sdc: $(HANDOFF)/staurolite_tq_ss.lib
+$(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_func.sdc $(HANDOFF)/staurolite_tq_ss_min.lib: $(HANDOFF)/staurolite_tq_ss.lib
+	@test -f $@
+
+$(HANDOFF)/staurolite_tq_ff_min.lib: $(HANDOFF)/staurolite_tq_ff.lib
+	@test -f $@
 
 $(HANDOFF)/staurolite_tq_shift.sdc: $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl constraints/shift.sdc $(common_scripts)
 	$(call run_logged,handoff_shift,env HANDOFF_CORNER=ss HANDOFF_MODE=shift HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl)
@@ -57,13 +61,14 @@ $(HANDOFF)/staurolite_tq_scan.txt: $(BUILD)/final.odb scripts/scan_description
 	$(PYTHON) scripts/scan_description $(BUILD)/final.v --stitch $(BUILD)/scan_chains.txt \
 		--summary $@ --cells $(HANDOFF)/staurolite_tq_scan_cells.txt
 
-handoff_views := $(addprefix $(HANDOFF)/staurolite_tq,.gds .lef .v _ss.lib _ff.lib .spef _func.sdc _shift.sdc _scan.txt)
+handoff_views := $(addprefix $(HANDOFF)/staurolite_tq,.gds .lef .v _ss.lib _ss_min.lib _ff.lib _ff_min.lib .spef \
+	_func.sdc _shift.sdc _scan.txt)
 
 handoff: $(handoff_views)
 
 # Committed copies of the small text views, which sign-off compares with the built ones
-committed_views := staurolite_tq.lef staurolite_tq_ss.lib staurolite_tq_ff.lib staurolite_tq_func.sdc \
-	staurolite_tq_shift.sdc staurolite_tq_scan.txt
+committed_views := staurolite_tq.lef staurolite_tq_ss.lib staurolite_tq_ss_min.lib staurolite_tq_ff.lib \
+	staurolite_tq_ff_min.lib staurolite_tq_func.sdc staurolite_tq_shift.sdc staurolite_tq_scan.txt
 
 views: $(addprefix $(HANDOFF)/,$(committed_views))
 	@mkdir -p $(VIEWS)
@@ -76,12 +81,14 @@ lef-check: $(HANDOFF)/staurolite_tq.lef $(BUILD)/final.odb scripts/lef_check.tcl
 		| grep "^lef check" | tee $(CHECKS)/lef_check.txt; \
 	grep -q "^lef check: PASS" $(CHECKS)/lef_check.txt
 
-liberty-check: $(HANDOFF)/staurolite_tq_ss.lib $(HANDOFF)/staurolite_tq_ff.lib $(HANDOFF)/staurolite_tq_func.sdc \
+liberty-check: $(HANDOFF)/staurolite_tq_ss.lib $(HANDOFF)/staurolite_tq_ss_min.lib $(HANDOFF)/staurolite_tq_ff.lib \
+		$(HANDOFF)/staurolite_tq_ff_min.lib $(HANDOFF)/staurolite_tq_func.sdc \
 		$(BUILD)/final.odb scripts/liberty_check scripts/liberty_check.tcl
 	@mkdir -p $(CHECKS)
 	@failed=0; \
 	for corner in ss ff; do \
 		$(PYTHON) scripts/liberty_check --corner $$corner --lib $(HANDOFF)/staurolite_tq_$$corner.lib \
+			--min-lib $(HANDOFF)/staurolite_tq_$${corner}_min.lib \
 			--netlist $(BUILD)/final.v --spef $(BUILD)/final.spef --sdc $(HANDOFF)/staurolite_tq_func.sdc \
 			--work $(CHECKS)/liberty_$$corner > $(CHECKS)/liberty_$$corner.txt; \
 		status=$$?; cat $(CHECKS)/liberty_$$corner.txt; \
@@ -92,7 +99,8 @@ liberty-check: $(HANDOFF)/staurolite_tq_ss.lib $(HANDOFF)/staurolite_tq_ff.lib $
 handoff-check: lef-check liberty-check
 
 # Each check must fail on a bad copy of its view, built here at run time
-handoff-bad: $(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_ss.lib $(HANDOFF)/staurolite_tq_func.sdc \
+handoff-bad: $(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_ss.lib $(HANDOFF)/staurolite_tq_ss_min.lib \
+		$(HANDOFF)/staurolite_tq_func.sdc \
 		$(BUILD)/final.odb scripts/handoff_bad scripts/lef_check.tcl scripts/liberty_check scripts/liberty_check.tcl \
 		scripts/scan_description
 	@mkdir -p $(CHECKS)

@@ -20,6 +20,7 @@ if {$view eq "flat"} {
     }
 } else {
     read_liberty $::env(CHECK_LIB)
+    read_liberty -min $::env(CHECK_MIN_LIB)
 }
 foreach lib $macro_libs {
     read_liberty $lib
@@ -36,6 +37,12 @@ if {$view eq "flat"} {
 # Clocks, exceptions, loads and derates of the hand-off SDC, and the tree propagated
 read_sdc $work/base.sdc
 set_propagated_clock [all_clocks]
+
+# The models carry the block's own derates, so the SDC's must not reach their arcs again
+if {$view eq "model"} {
+    set_timing_derate -cell_delay -early 1.0 [get_cells u_block]
+    set_timing_derate -cell_delay -late 1.0 [get_cells u_block]
+}
 
 # Mean clock arrival at the block's registers: measured flat, given to the model
 set latency [dict create]

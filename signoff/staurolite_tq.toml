@@ -102,8 +102,16 @@ committed = "views/staurolite_tq_ss.lib"
 built = "build/handoff/staurolite_tq_ss.lib"
 
 [[rebuilt]]
+committed = "views/staurolite_tq_ss_min.lib"
+built = "build/handoff/staurolite_tq_ss_min.lib"
+
+[[rebuilt]]
 committed = "views/staurolite_tq_ff.lib"
 built = "build/handoff/staurolite_tq_ff.lib"
+
+[[rebuilt]]
+committed = "views/staurolite_tq_ff_min.lib"
+built = "build/handoff/staurolite_tq_ff_min.lib"
 
 [[rebuilt]]
 committed = "views/staurolite_tq_func.sdc"
