@@ -44,8 +44,13 @@ SPEF are large build products, which the project keeps out of the repository.
      - final netlist, without taps and fillers
    * - ``staurolite_tq_ss.lib``, ``staurolite_tq_ff.lib``
      - yes
-     - functional-mode timing models at SS (0.63 V, 100 C) and FF, each written in a
-       session with one corner loaded and from constraints without a driving cell
+     - functional-mode timing models at SS (0.63 V, 100 C) and FF with the latest
+       clock-to-output, each written in a session with one corner loaded and from
+       constraints without a driving cell
+   * - ``staurolite_tq_ss_min.lib``, ``staurolite_tq_ff_min.lib``
+     - yes
+     - the same models with the earliest clock-to-output, read with ``read_liberty -min``
+       beside the model of their corner
    * - ``staurolite_tq.spef``
      - no
      - parasitics of the routed block
@@ -63,9 +68,10 @@ block's own sign-off, and the 5% net derate of the constraints is the only allow
 wire variation. The chip must read it for both corners.
 
 ``make handoff-check`` reads the views back. The LEF check compares outline, pins and
-straps with the final database. The Liberty check times every port group through each
-model in a top that holds one instance, and flat through the final netlist with its
-SPEF, and requires both to agree within 5 ps and every budget to be met. ``make
+straps with the final database. The Liberty check times every port group through the
+two models of a corner in a top that holds one instance, and flat through the final
+netlist with its SPEF, and requires both to agree within 5 ps and every budget to be
+met. ``make
 handoff-bad`` shows that each check rejects a bad copy of its view.
 
 Outline and pins
@@ -165,26 +171,33 @@ same bound.
 
 The table below gives the slack of each port group against these budgets and the
 clock-to-output delays from the clock pin, at a load of 4 fF, first timed flat and then
-through the model. Flat, the groups ``reg_fields`` and ``resets`` show the slack against
+through the models. Flat, the groups ``reg_fields`` and ``resets`` show the slack against
 the 1.0 ns bound.
 
 .. include:: integration/ports.rst
 
-Every budget is met at both corners, flat and through the model. The models, however,
-do not agree with flat timing within the 5 ps that the Liberty check asks, and the check
-fails. We found three causes. ``write_timing_model`` takes the SDC's derates out while it
-characterizes, so the setup and hold figures at the inputs lack the block's own 5% OCV
-and read up to 31 ps optimistic at SS. Each output has one clock-to-output table, from
-the latest path, and no separate earliest one, so hold at the chip's receiving registers
-reads up to 88 ps optimistic through the model. Each output pin also carries a
-capacitance of its own (11.7 fF for ``lvl_valid`` at SS), which the timer adds to the
-chip's load. In a copy of the SS model with those capacitances set to zero, the latest
-clock-to-output of ``reg_out`` came within 0.3 ps of flat timing, but that of
-``lvl_out`` was then 46 ps short. Until the models pass, the chip must time the paths to and from the block's
-ports flat, with the block's netlist and SPEF, or keep the differences in the table as
-margin. The model's setup arcs on the access fields and the resets stand for the 1.0 ns
-bound only as a setup time to ``clk``, and those pins must keep a bound of their own at
-the chip.
+Every budget is met at both corners, flat and through the models. The models need some
+care at the chip. ``write_timing_model`` takes the SDC's derates out while it
+characterizes and gives each output a single table, from the latest paths. Through such a
+model, setup and hold at the inputs read up to 31 ps optimistic against flat timing, and
+the earliest clock-to-output up to 88 ps late (run r06 routed database, SS).
+``flow/handoff.tcl`` therefore times every input check again with the derates, and every
+output at each load of its table, and writes these figures over the tool's. The earliest
+clock-to-output goes into the ``_min`` model. The models thus carry the block's own 5%
+OCV, and the chip must read both models of a corner and keep its own derates off the
+block's arcs, for example:
+
+.. code-block:: tcl
+
+   read_liberty staurolite_tq_ss.lib
+   read_liberty -min staurolite_tq_ss_min.lib
+   set_timing_derate -cell_delay -early 1.0 $tq_instances
+   set_timing_derate -cell_delay -late 1.0 $tq_instances
+
+The output pins have no capacitance of their own in the models, because each table counts
+from the chip's load alone and holds the block's port net inside. The access fields and
+the resets keep the tool's arcs, which stand for the 1.0 ns bound only as a setup time to
+``clk``, so those pins must keep a bound of their own at the chip.
 
 Resets
 ------
