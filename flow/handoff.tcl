@@ -41,7 +41,28 @@ close $copy
 # name the clock ports only and no register inside the block.
 read_sdc $handoff_sdc
 if {$corner eq "ss"} {
-    write_sdc -no_timestamp $handoff_dir/${design_top}_$mode.sdc
+    set sdc_file $handoff_dir/${design_top}_$mode.sdc
+    write_sdc -no_timestamp $sdc_file
+
+    # write_sdc gives the per-cell derates in a different order from run to run, so they
+    # are sorted to let sign-off compare the committed SDC with a new one line by line.
+    set source [open $sdc_file]
+    set lines [split [read -nonewline $source] "\n"]
+    close $source
+    set sorted {}
+    set run {}
+    foreach line [concat $lines [list ""]] {
+        if {[string match "set_timing_derate -cell_delay *" $line]} {
+            lappend run $line
+            continue
+        }
+        lappend sorted {*}[lsort $run] $line
+        set run {}
+    }
+    set output [open $sdc_file w]
+    puts -nonewline $output [join [lrange $sorted 0 end-1] "\n"]
+    puts $output ""
+    close $output
 }
 
 # Timing model of functional mode
