@@ -12,9 +12,9 @@ The tables below are written by ``scripts/integration_figures`` from the hand-of
 and the reports of one run, and each names that run. They are committed together with
 the generator under ``doc/integration/``. After a new run, ``make integration-figures
 RUN="run rNN final database"`` writes them again. The present tables come from the
-run r06 routed database, which stands in for the final database until the ECO rounds of
-that run are complete, so every measured figure here must be refreshed from the final
-run before release.
+run r07 final database, which the final stage of run r07 wrote after its ECO rounds
+and which has not been through a full sign-off run yet. They must be written again from
+the release run.
 
 Views
 -----
