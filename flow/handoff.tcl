@@ -1,9 +1,10 @@
-# Hand-off views of the routed block, one corner a session
+# Hand-off views of the routed block, one corner and one mode a session
 source [file dirname [info script]]/settings.tcl
 
 set build_dir $::env(FLOW_BUILD)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
 file mkdir $handoff_dir
 set_thread_count $stage_threads
 
@@ -20,36 +21,202 @@ foreach lib $macro_libs {
 }
 read_db $build_dir/final.odb
 source [file dirname [info script]]/timing.tcl
-read_spef $build_dir/final.spef
 
 # Constraints without the driving cell, which write_timing_model would otherwise
 # count into every arc from an input
-set handoff_sdc $handoff_dir/func_$corner.sdc
-set source [open constraints/func.sdc]
+set handoff_sdc $handoff_dir/${mode}_$corner.sdc
+set source [open constraints/$mode.sdc]
 set constraints [read $source]
 close $source
 set stripped [regsub -all -line {^set_driving_cell .*$} $constraints ""]
 if {$stripped eq $constraints} {
-    error "handoff: constraints/func.sdc sets no driving cell, so nothing was taken out"
+    error "handoff: constraints/$mode.sdc sets no driving cell, so nothing was taken out"
 }
 set copy [open $handoff_sdc w]
 puts -nonewline $copy $stripped
 close $copy
 
-# Functional mode as written, with scan_en held, which the flow's own reader
-# frees. The hand-off SDC is written before the tree is taken into account, so
-# its budgets name the clock ports only and no register inside the block.
+# The mode as written, with scan_en held, which the flow's own reader frees. The
+# hand-off SDC is written before the tree is taken into account, so its budgets
+# name the clock ports only and no register inside the block.
 read_sdc $handoff_sdc
 if {$corner eq "ss"} {
-    write_sdc -no_timestamp $handoff_dir/$design_top.sdc
+    set sdc_file $handoff_dir/${design_top}_$mode.sdc
+    write_sdc -no_timestamp $sdc_file
+
+    # write_sdc gives the per-cell derates in a different order from run to run, so they
+    # are sorted to let sign-off compare the committed SDC with a new one line by line.
+    set source [open $sdc_file]
+    set lines [split [read -nonewline $source] "\n"]
+    close $source
+    set sorted {}
+    set run {}
+    foreach line [concat $lines [list ""]] {
+        if {[string match "set_timing_derate -cell_delay *" $line]} {
+            lappend run $line
+            continue
+        }
+        lappend sorted {*}[lsort $run] $line
+        set run {}
+    }
+    set output [open $sdc_file w]
+    puts -nonewline $output [join [lrange $sorted 0 end-1] "\n"]
+    puts $output ""
+    close $output
 }
 
-set ::clock_tree_built 1
-read_sdc $handoff_sdc
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $handoff_dir/${design_top}_$corner.lib
+# Timing model of functional mode
+if {$mode eq "func"} {
+    read_spef $build_dir/final.spef
+    set ::clock_tree_built 1
+    read_sdc $handoff_sdc
+    set raw_file $handoff_dir/raw_$corner.lib
+    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $raw_file
+    set source [open $raw_file]
+    set raw [read $source]
+    close $source
 
-# LEF from the slow session
-if {$corner eq "ss"} {
+    # write_timing_model takes the SDC's derates out while it characterizes, and gives each
+    # output one table, from the latest paths. The port figures are therefore timed again
+    # here, derated, and written over the tool's own: setup and hold at every input that a
+    # register captures, and the latest and the earliest clock-to-output of every output at
+    # each load of its table, the earliest into a second model for read_liberty -min.
+    # Inputs bounded by set_max_delay keep the tool's arcs.
+    set checks [dict create]
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        foreach edge {rise fall} {
+            foreach side {max min} {
+                foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+                    if {[$end is_unconstrained] || [$end is_path_delay] || ![$end is_check]} {
+                        continue
+                    }
+                    set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                    set latency [$end target_clk_delay]
+                    set value [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+                    set key [list $name [sta::get_name [$end target_clk]] $side $edge]
+                    if {![dict exists $checks $key] || $value > [dict get $checks $key]} {
+                        dict set checks $key $value
+                    }
+                }
+            }
+        }
+    }
+
+    proc table_loads {model pin} {
+        set start [string first "    pin(\"$pin\") \{" $model]
+        if {$start < 0 || ![regexp -start $start {cell_rise\(\w+\) \{\s*index_1\("([^"]*)"\)} $model -> loads]} {
+            return {}
+        }
+        return [split [string map {" " ""} $loads] ","]
+    }
+
+    # A load set after the parasitics are read is timed wrongly until they are read again,
+    # so every load of the tables is set on all outputs at once and the SPEF read after it.
+    set output_loads [dict create]
+    foreach port [all_outputs] {
+        dict set output_loads [get_full_name $port] [table_loads $raw [get_full_name $port]]
+    }
+    set arrivals [dict create]
+    foreach load [lsort -real -unique [concat {*}[dict values $output_loads]]] {
+        set_load -pin_load $load [all_outputs]
+        read_spef $build_dir/final.spef
+        foreach port [all_outputs] {
+            set name [get_full_name $port]
+            if {$load ni [dict get $output_loads $name]} {
+                continue
+            }
+            foreach edge {rise fall} {
+                foreach side {max min} {
+                    set worst ""
+                    foreach end [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+                        if {[$end is_unconstrained]} {
+                            continue
+                        }
+                        set value [sta::time_sta_ui [$end data_arrival_time]]
+                        if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
+                            set worst $value
+                        }
+                    }
+                    if {$worst ne ""} {
+                        dict set arrivals [list $name $side $edge $load] $worst
+                    }
+                }
+            }
+        }
+    }
+
+    # One pin group of the model text, with the figures above in place of the tool's
+    proc patched_pin {block pin side} {
+        global checks arrivals
+        set result ""
+        set rest $block
+        while {[regexp -indices {\n      timing\(\) \{.*?\n      \}} $rest range]} {
+            lassign $range first last
+            append result [string range $rest 0 [expr {$first - 1}]]
+            set group [string range $rest $first $last]
+            set rest [string range $rest [expr {$last + 1}] end]
+            regexp {related_pin : "(\w+)"} $group -> clock
+            regexp {timing_type : (\w+);} $group -> type
+            if {$type in {setup_rising hold_rising}} {
+                set check_side [expr {$type eq "setup_rising" ? "max" : "min"}]
+                foreach edge {rise fall} {
+                    set key [list $pin $clock $check_side $edge]
+                    if {[dict exists $checks $key]} {
+                        set value [format %.5f [sta::time_sta_ui [dict get $checks $key]]]
+                        regsub "(${edge}_constraint\\(scalar\\) \\\u007b\\s*values\\(\")\[^\"\]*" $group "\\1$value" group
+                    }
+                }
+            } elseif {$type eq "rising_edge"} {
+                foreach edge {rise fall} {
+                    if {[regexp "cell_${edge}\\(\\w+\\) \\\u007b\\s*index_1\\(\"(\[^\"\]*)\"" $group -> loads]} {
+                        set values {}
+                        foreach load [split [string map {" " ""} $loads] ","] {
+                            if {![dict exists $arrivals [list $pin $side $edge $load]]} {
+                                error "handoff: $pin has no $side $edge arrival at $load fF"
+                            }
+                            lappend values [format %.5f [dict get $arrivals [list $pin $side $edge $load]]]
+                        }
+                        set values [join $values ","]
+                        regsub "(cell_${edge}\\(\\w+\\) \\\u007b\\s*index_1\\(\"\[^\"\]*\"\\);\\s*values\\(\")\[^\"\]*" $group "\\1$values" group
+                    }
+                }
+            }
+            append result $group
+        }
+        append result $rest
+        if {[regexp {direction : output;} $result]} {
+            # The tables count from the chip's load alone
+            regsub {capacitance : [0-9.]+;} $result "capacitance : 0.0000;" result
+        }
+        return $result
+    }
+
+    foreach {side suffix read_as} {max "" "the latest arrivals" min _min "the earliest arrivals, to be read with read_liberty -min"} {
+        set model $raw
+        set pins [regexp -all -inline {\n    pin\("([^"]+)"\) \{} $model]
+        foreach {match pin} $pins {
+            set start [string first $match $model]
+            set stop [string first "\n    \}" $model [expr {$start + 1}]]
+            set block [string range $model $start [expr {$stop - 1}]]
+            set model [string replace $model $start [expr {$stop - 1}] [patched_pin $block $pin $side]]
+        }
+        set comment "Timing model of $design_top at [string toupper $corner] with the constraints' derates, $read_as, written by flow/handoff.tcl from the final database"
+        if {![regsub {comment\s*:\s*"";} $model "comment : \"$comment\";" model]} {
+            error "handoff: $raw_file has no comment attribute to fill"
+        }
+        if {$suffix ne ""} {
+            regsub "library \\(${design_top}_$corner\\)" $model "library (${design_top}_$corner$suffix)" model
+        }
+        set output [open $handoff_dir/${design_top}_$corner$suffix.lib w]
+        puts -nonewline $output $model
+        close $output
+    }
+    puts "handoff: [dict size $checks] input checks and [dict size $arrivals] output arrivals timed again for the models"
+}
+
+# LEF from the slow functional session
+if {$mode eq "func" && $corner eq "ss"} {
     # The abstract covers the whole box. The kit's technology LEF has no OVERLAP
     # layer, so the L is carried by the obstructions, which leave the notch free.
     set lef_file $handoff_dir/$design_top.lef
@@ -74,12 +241,71 @@ if {$corner eq "ss"} {
     set south_arm [format "RECT 0 0 %.3f %.3f ;" $width $notch_y]
     set west_arm [format "RECT 0 %.3f %.3f %.3f ;" $notch_y $notch_x $height]
 
+    # Supply straps on the chip grid's layers. Nothing else of the block lies on M8 and
+    # above, so the straps become pins and those layers stay open for the chip grid.
+    set grid_layers {M8 M9}
+    set open_layers {M8 M9 Pad}
+    set strap_lines [dict create]
+    foreach net_name {VDD VSS} {
+        set lines {}
+        foreach layer $grid_layers {
+            set rects {}
+            foreach swire [[$block findNet $net_name] getSWires] {
+                foreach box [$swire getWires] {
+                    if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                        lappend rects [format "        RECT %.3f %.3f %.3f %.3f ;" \
+                            [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+                    }
+                }
+            }
+            if {[llength $rects] == 0} {
+                error "handoff: $net_name has no strap on $layer"
+            }
+            lappend lines "      LAYER $layer ;" {*}[lsort $rects]
+        }
+        dict set strap_lines $net_name $lines
+    }
+
     set source [open $lef_file]
     set lines [split [read $source] "\n"]
     close $source
     set cut 0
+    set pin ""
     set output [open $lef_file w]
+    puts $output "# Abstract of $design_top, written by flow/handoff.tcl from the final database"
+    set in_obstruction 0
+    set skipping 0
     foreach line $lines {
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
+            set pin $name
+        } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
+            set pin ""
+        } elseif {[regexp {^\s*OBS\s*$} $line]} {
+            set in_obstruction 1
+        }
+
+        # Supply ports: the straps from the database take the place of the abstract's own shapes
+        if {[dict exists $strap_lines $pin] && [regexp {^\s*PORT\s*$} $line]} {
+            puts $output $line
+            puts $output [join [dict get $strap_lines $pin] "\n"]
+            set skipping 1
+            continue
+        }
+        if {$skipping && $pin ne "" && [regexp {^\s*END\s*$} $line]} {
+            set skipping 0
+        }
+
+        # Obstructions: none from M8 up, the rest cut to the L
+        if {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set skipping [expr {$layer in $open_layers}]
+        } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+            set in_obstruction 0
+            set skipping 0
+        }
+        if {$skipping} {
+            continue
+        }
         if {[regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent left bottom right top]
             && $left == 0 && $bottom == 0 && abs($right - $width) < 0.001 && abs($top - $height) < 0.001} {
             puts $output "$indent$south_arm"
@@ -93,5 +319,5 @@ if {$corner eq "ss"} {
     if {$cut == 0} {
         error "handoff: $lef_file has no obstruction over the whole box to cut to the L"
     }
-    puts "handoff: $cut obstructions cut to the L, notch from ($notch_x, $notch_y)"
+    puts "handoff: $cut obstructions cut to the L, notch from ($notch_x, $notch_y), supply pins on $grid_layers"
 }
