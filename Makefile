@@ -177,7 +177,7 @@ ci:
 # Full sign-off from a clean checkout: every stage to GDS, the views, sign-off itself
 # and the project's own checks of what sign-off does not measure.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, and --release applies the release bars.
-signoff: handoff flow-check scan-flush scan-flush-bad reset-x reset-x-bad measure measure-bad
+signoff: handoff handoff-check handoff-bad flow-check scan-flush scan-flush-bad reset-x reset-x-bad measure measure-bad
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final.def | tee $(REPORTS)/slvt_share_final.txt
 	signoff run signoff/staurolite_tq.toml -j 8 $(SIGNOFF_FLAGS)
 
