@@ -78,3 +78,14 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router)
      - 8,285 after routing
      - :doc:`r06_route/record`
+   * - r07
+     - ``8113990``
+     - final database, GDS, views, full sign-off (SIGNOFF FAIL: one hold endpoint, 32
+       slew pins, RTL proof open)
+     - +17.5 (sign-off)
+     - 0
+     - -0.9 (shift, FF, sign-off)
+     - 0
+     - 0 (router and sign-off ``drc``)
+     - 8,316.6 (sign-off)
+     - :doc:`r07_signoff/record`
