@@ -90,8 +90,10 @@ define eco_round
 $(BUILD)/$(1).stamp: $$($(1)_inputs) FORCE
 	$$(stamp)
 
+# A round with nothing to repair copies its input, and the copy keeps the input's date
 $(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
 	$$(call run_logged,$(1),env ECO_ROUND=$(2) $(OPENROAD) -no_init -no_splash -exit flow/eco.tcl)
+	@touch $$@
 
 $(1): $(BUILD)/$(1).odb
 endef
