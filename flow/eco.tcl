@@ -56,7 +56,11 @@ proc extract_both {odb} {
 # nearest the mean clock arrival, which the wires decide
 extract_both $build_dir/$eco_input.odb
 set ::clock_tree_built 1
-read_constraints constraints/$eco_mode.sdc
+set eco_sdc constraints/$eco_mode.sdc
+if {$eco_mode eq "shift"} {
+    set eco_sdc [free_scan_enable_sdc $eco_sdc $build_dir/${eco_name}_shift.sdc]
+}
+read_constraints $eco_sdc
 set_propagated_clock [all_clocks]
 
 set setup_before [sta::worst_slack -max]

@@ -19,14 +19,16 @@ foreach scene {ss ff} {
 }
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
-set_propagated_clock [all_clocks]
 
 # With scan_en held at 1, OpenSTA passes no rising edge through the clock gates and
 # leaves their registers untimed, so shift mode is timed with scan_en free
+set sdc constraints/$mode.sdc
 if {$mode eq "shift"} {
-    unset_case_analysis [get_ports scan_en]
+    source [file dirname [info script]]/strip_nets.tcl
+    set sdc [free_scan_enable_sdc $sdc [file rootname $::env(ECO_REPORT)]_shift.sdc]
 }
+read_sdc $sdc
+set_propagated_clock [all_clocks]
 
 set line [format "%s mode: setup %.1f ps (SS), hold %.1f ps at SS, %.1f ps at FF" $mode \
     [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ss] [sta::worst_slack -min -scene ff]]

@@ -126,3 +126,21 @@ proc route_eco {guided out report_base} {
     }
     error "route_eco: no attempt routed, see ${report_base}_route*.log"
 }
+
+# A copy of a mode's constraints with scan_en left free. With scan_en held at 1,
+# OpenSTA passes no rising edge through the clock gates, so at_mean_arrival would
+# average the free-running registers alone and count the port budgets from a later
+# register than sign-off, whose clock-gate views have no such condition.
+proc free_scan_enable_sdc {sdc out} {
+    set source [open $sdc]
+    set text [read $source]
+    close $source
+    set freed [regsub -all -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text ""]
+    if {$freed eq $text} {
+        error "free_scan_enable_sdc: $sdc holds no scan_en at 1"
+    }
+    set copy [open $out w]
+    puts -nonewline $copy $freed
+    close $copy
+    return $out
+}
