@@ -89,3 +89,14 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router and sign-off ``drc``)
      - 8,316.6 (sign-off)
      - :doc:`r07_signoff/record`
+   * - r07b
+     - ``8844436``
+     - ECO rounds again with the r07 fixes, final database, views, full sign-off
+       (SIGNOFF FAIL: six hold endpoints in shift mode, RTL proof open)
+     - +17.6 (sign-off)
+     - 0
+     - -5.5 (shift, FF, sign-off)
+     - 0
+     - 0 (router and sign-off ``drc``)
+     - 8,313.7 (sign-off)
+     - :doc:`r07_signoff/record`

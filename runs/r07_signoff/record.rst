@@ -159,6 +159,43 @@ out), and the SLVT share is 0.1% of 56,241 cells. The scan flush passes on the f
 netlist (8 chains, 7,855 flip-flops), and ``scan-flush-bad``, ``measure-bad``,
 ``reset-x`` and ``reset-x-bad`` behave as they must.
 
+Run r07b: the ECO rounds again with the fixes
+---------------------------------------------
+
+The three rounds ran again from the routed database with the scripts of commit
+``8844436``: parasitics read before the constraints, the shift round with FF alone, a
+BUFx6f at input ports with more than four loads, and slew repair whenever a functional
+round finds a violation. Round 1 met DRT-1231 on one pin again, and the second attempt
+routed clean. Sign-off (``signoff_run_r07b.txt``):
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed
+   FAIL  slack        41 of 42 items passed
+         fail hold/shift/FF: -0.005456 ns (at least 0), reg_addr[0] to u_reg_if.access_addr[0]$_DFF_P_/D; 6 of 16316 endpoints miss, by 0.01624 ns in all
+   OPEN  rtl          5 of 6 items passed
+   SIGNOFF FAIL staurolite_tq (not signed off): 27 passed; failed: slack; open: rtl
+
+The slew fix held. The shift-mode hold miss grew from one endpoint at -0.9 ps to six at
+up to -5.5 ps, all on register access fields, so the cause given above was not the
+whole cause. Sign-off's reference register for these ports is
+``u_col_xform.lane[0].u_lane.first_rows_q[76]``, which sits behind a clock gate. The
+flow's SDC holds ``scan_en`` at 1 in shift mode before ``at_mean_arrival`` runs. With
+that, OpenSTA passes no rising edge through the ICG (its arcs carry ``when``
+conditions on ENA and SE), so the flow's mean was taken over the free-running
+registers alone. That mean is later, and the flow read +10.0 ps where sign-off read
+-5.5 ps. Sign-off's own copies of the clock-gate views have no such condition. The
+shift round and the shift timing after each round now read a copy of ``shift.sdc``
+with ``scan_en`` left free (commit ``85109ee``). On the r07b final database that timing
+reads -5.6 ps at FF, which agrees with sign-off.
+
+Own measurements of r07b: 3,032 hold buffers (1,408 at SRAM inputs, 878 on scan links
+inside one branch, 366 register to register, 380 at ports), utilization 58.8% of the
+L core, SLVT 0.1% of 56,200 cells, clock figures as in r07. ``lef-check`` and both
+``liberty-check`` runs pass, ``handoff-bad`` rejects 6 of 6 bad views, and the scan flush,
+``reset-x`` and all failure cases behave as they must. The views in ``views/`` come from
+this run.
+
 Not done in this run
 --------------------
 
