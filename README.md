@@ -8,54 +8,67 @@ rate over 4x4 coefficient groups, and sends the levels of the cheapest allowed s
 the entropy coder. It is a flat ASAP7 hard macro with an L-shaped outline, running at
 1.0 GHz with two transform lanes and taking one region every 512 cycles.
 
-![Routed 2-lane block, run r06](runs/r06_route/route.png)
+![Final 2-lane block, run r07b](runs/r07_signoff/layout.png)
 
 ## Targets and results
 
 The block is built at two transform lanes. The RTL is frozen at commit `351f6c7` and
-the outline at a `box_size` of 157.58 um (a 157.68 um box with a 63.18 um notch, L core
-19,528 um2). Figures come from run r05 (`runs/r05_place`, placement, flow of commit
-`a4d55fd`) and run r06 (`runs/r06_route`, the rebuild with the flow fixes, routed, flow
-of commit `c6cce59`) as the table names them. The routed sign-off figures of run r04
-(`runs/r04_signoff`) belong to the earlier 4-lane build and are kept only as its record.
+the outline at a 157.68 um box with a 63.18 um notch (L core 19,528 um2). The figures
+below come from run r07b (`runs/r07_signoff/record.rst`): the routed database of run
+r06 taken through the ECO rounds of commit `8844436`, the final database, the hand-off
+views and a full `signoff run` (`signoff_run_r07b.txt`, figures in `runs/signoff.csv`).
+The own measurements come from `make measure` on the same final database.
 
-| Target | Specification | Measured (2 lanes) | Source |
+| Target | Specification | Measured (run r07b) | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | +17.4 ps on the flow's extracted parasitics after detailed routing (r06); +6.0 ps at placement with ideal clocks (r05) | flow reports |
-| Hold at SS and FF, 10 ps | slack >= 0 | -1.3 ps on the flow's extracted parasitics after detailed routing, before the ECO rounds (r06) | flow reports |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | +17.6 ps (func), +444 ps (shift) | sign-off `slack` |
+| Hold at SS, TT and FF, 10 ps | slack >= 0 | func: +25.4 SS, +15.1 TT, +10.0 FF; shift: +2.4 SS, +0.1 TT, **-5.5 FF** (6 endpoints on register access fields) | sign-off `slack` |
+| Register clock 250 MHz, 120 ps | slack >= 0 | met (within the setup figure above) | sign-off `slack` |
+| Port budgets | residual 450 ps, ready 400 ps, level 350 ps, register port 2.0 ns | met, counted from the register nearest the mean clock arrival, except shift-mode hold on the register access fields (row above) | sign-off `sdc`, `slack`; `make liberty-check` |
+| Clocks | sharp edges, port registers near the mean | pass; clk insertion 274.9 ps mean at SS, 163.3 ps at FF, skew 79.4 / 57.2 ps; port registers within 30 ps (worst +28.2 ps) | sign-off `clocks`, `make measure` |
+| Electrical | slew, capacitance, port buffers | pass | sign-off `electrical` |
 | Throughput | <= 512 cycles a region at 2 lanes (256 at 4) | 512 | bench `test=workload` |
 | Latency, last residual to first level | <= 720 cycles at 2 lanes (360 at 4) | 670 | bench `test=latency` |
-| Bit-exact to the reference model | every beat | 12 of 12 bench runs on RTL at 2 lanes, and 12 of 12 at 4 lanes (`make bench-lanes4`); netlists not simulated yet at 2 lanes | sign-off `bench` |
-| Cells | about 48,000 (limit 96,000) | 54,603 after the first synthesis (r05), 14% over the estimate; 54,949 with the r06 synthesis | synthesis |
-| SLVT share | <= 32% of cells | 0.0% (52,523 cells at placement, r06) | `scripts/slvt_share.py` |
-| Starting utilization | 54% | 54.0% of the L core from the first synthesis, 56.5% after placement (r05) | floorplan log, `scripts/utilization.py` |
-| Signal layers | M1 to M7, M8 and M9 grid only | routed on M2 to M7, no router violation (r06) | `scripts/floorplan_check.py`, router |
-| Static IR drop | <= 3% per rail | not measured at 2 lanes; the SRAM macro grid now in the flow read 2.01% VDD and 1.83% VSS in a 4-lane trial | r04 trial |
-| Power, DRC, LVS | reported; kit decks | not run at 2 lanes | |
-| Port budgets, constraints | locked limits | `sdc`, `constrained` and `exceptions` pass on the placed database (r05) | `signoff --early` |
-| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | pass, survivors 19, 21, 28 and 98 answered | sign-off, r05 and CI |
+| Bit-exact to the reference model | every beat | 12 of 12 bench runs on the RTL (and 12 of 12 at 4 lanes), and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
+| Netlists | equal to the RTL | final equal to synthesized (`equiv` passes); RTL proof **open**, 184 of 8,185 registers differ | sign-off `equiv`, `rtl` |
+| Cells | about 48,000 (limit 96,000) | 54,941 synthesized, 14% over the estimate; 56,200 placed | sign-off `size` |
+| SLVT share | <= 32% of cells | 0.1% of 56,200 cells | `scripts/slvt_share.py` |
+| Starting utilization | 54% | 54.0% of the L core at freeze; 58.8% at the final database (cells, taps and SRAMs) | floorplan log, `scripts/utilization.py` |
+| Signal layers | M1 to M7, M8 and M9 grid only | routed on M2 to M7, 0 router violations | sign-off `routing` |
+| Static IR drop | <= 3% per rail | VDD 2.08%, VSS 1.79% at 77.1 mW | sign-off `ir` |
+| Power | reported | 77.1 mW on the sustained workload (51.4 mW of it the SRAMs' stated power) | sign-off `power` |
+| DRC, LVS | kit decks | pass (DRC on 52 of 256 windows, LVS traced to the cells' pins) | sign-off `drc`, `lvs` |
+| Coverage, mutants | 90%; 85% and 70% | lines 99.4%, branches 98.1%; mutants 90% and 95% | sign-off |
+| Hand-off views | GDS, LEF, netlist, SS and FF models | built by `make handoff`; LEF and models checked against the database (`make handoff-check`) | `views/`, `doc/integration.rst` |
 
 ## Status
 
-The block is not signed off. At two lanes the function checks (`lock`, `design`,
-`bench`, `coverage`, `mutants`) pass, placement at the frozen outline meets setup at
-SS, and the rebuild with the flow fixes (run r06) routes with no router violation,
-setup met and hold 1.3 ps short on the flow's extraction. The first ECO round then
-stops in its detailed route with DRT-1231 on one scan-enable pin, so the later ECO
-rounds, the final database, the hand-off views and a full `signoff run` have not been
-made at two lanes. The items in `signoff/pending` were measured on the 4-lane database
-of run r04. Their causes, found on that database, are in `runs/r04_signoff/record.rst`,
-and the flow now carries the fixes: the synthesis keeps the RTL's registers, the scan
-chains follow the clock branches, the SRAM clocks are tapped earlier (7,015 clock-tree
-hold buffers in r05, 2,435 in r06), and the ECO rounds strip the wires of the nets
-they repair and time functional mode again after the shift-mode round.
+The block is not signed off. The full sign-off run r07b says SIGNOFF FAIL with 27
+checks passed. Two items are open:
+
+- Hold in shift mode at FF: six register access fields miss by up to 5.5 ps. The flow
+  read them at +10 ps, because its shift-mode constraints held `scan_en` at 1 before
+  the mean clock arrival was taken, and OpenSTA then leaves the gated registers out of
+  that mean. The ECO rounds now read the constraints with `scan_en` free, and the
+  flow's timing then agrees with sign-off (-5.6 ps). The rounds have not been run again
+  with that fix.
+- RTL proof (`rtl`, in `signoff/pending`): 17 RTL registers have no partner in the
+  netlist, the high bits of the estimator's carry-save cost pair and of the
+  quantizer's reconstruction rows, and 184 registers in their fan-out differ from the
+  RTL. `equiv` and `gatesim` pass on the same netlists. The cause is not found yet.
+
+A clock-tree change is ready on the flow side and not yet in a full run: each SRAM
+clock through its own feed buffer about 30 ps ahead of the register mean, and scan
+chains stitched after the tree by clock leaf. At global route it takes the hold
+buffers from 2,764 to 742 (r06 placement database). Release 1.0 (a `make signoff` from
+a clean checkout with `signoff run --release`) has not been made.
 
 Closed: specification at two lanes with its review (R14 to R23), reference model, RTL
 (frozen at two lanes; the 4-lane build stays legal), testbench with phase sweeps,
-coverage and mutants, constraints for both modes, floorplan, placement, clock tree and
-routing at the new outline, the SRAM macro grid and the global-route layer adjustments
-in the flow. Known weaknesses are listed in `doc/design_review.rst` and
-`doc/verification.rst`.
+coverage and mutants, constraints for both modes, floorplan, placement, clock tree,
+routing, ECO rounds that run unattended past DRT-1231, the final database and GDS, the
+hand-off views with their checks, and the integration notes. Known weaknesses are
+listed in `doc/design_review.rst` and `doc/verification.rst`.
 
 ## Using the repository
 
@@ -70,11 +83,12 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 | `make bench-lanes4` | the testbench's twelve runs on the 4-lane build of the RTL |
 | `make place` | synthesis, floorplan and placement into `build/flow` |
 | `make final gds` | clock tree, global and detailed routing, the three ECO rounds (functional, shift mode, functional again), final database and GDS |
-| `make handoff` | GDS, LEF, netlist, SS and FF Liberty, SPEF and SDC into `build/handoff` |
+| `make handoff` | GDS, LEF, netlist, SS and FF Liberty (each with its `_min` model), SPEF, an SDC for each mode and the scan description into `build/handoff`; `make views` copies the committed ones to `views/` |
+| `make handoff-check handoff-bad` | the LEF read back against the final database, the models against flat timing at SS and FF, and each check rejecting a bad copy of its view |
 | `make scan-flush scan-flush-bad` | the chain flush on the final netlist, and its failure on a copy with one chain cut |
 | `make measure measure-bad` | clock insertion and skew by mode, corner and clock, hold buffers by path class, L utilization and SLVT share of `final.odb`, `final.spef` and `final.def` in `FLOW_BUILD` (each overridable as `MEASURE_ODB`, `MEASURE_SPEF`, `MEASURE_DEF`) into `reports/measure`, and each of these scripts failing on a bad input made from those files |
 | `make reset-x reset-x-bad` | the four-state reset check in Icarus, and its failure on a copy without one reset |
-| `make signoff` | everything to GDS and the views, the project's own checks and `signoff run` |
+| `make signoff` | everything to GDS and the views, the project's own checks and `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
 `build/` is created by the flow. Each stage keeps its database, and a stage runs again
