@@ -697,8 +697,10 @@ Power grid
 
 Rails run on M1 and M2, straps on M5 to M7 over the core, and M8 and M9 straps on the
 chip grid's pitch, with the M9 straps as the block's supply pins. Signals stay on M1 to
-M7. The IR-drop figure is the block's own, from its M9 pins, and the whole 3% is this
-level's share.
+M7. The IR-drop figure is the block's own, from its M9 pins. The chip grid's drop to
+those pins adds to it, so the 3% is shared between the two levels. Run r07b read 2.08%
+on VDD and 1.79% on VSS for the block, which leaves 0.92% and 1.21% for the chip grid
+(see the integration notes).
 
 Each SRAM's supply pins are M4 bars, which the grid reaches only where an M5 strap
 crosses them. The core's M5 straps (0.12 um wide, one pair every 5.4 um) give too few
