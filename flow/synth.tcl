@@ -32,6 +32,12 @@ setattr -unset init
 hierarchy -check -top $design_top
 yosys proc
 
+# The header slots written as arrays are mapped to flip-flops before synth, one per RTL
+# bit. synth's memory pass drops the bits that are only ever loaded with zero and
+# renumbers the rest, and lambda_slot[0][17] then held RTL bit 18.
+memory_collect
+memory_map
+
 # Registers marked keep (stall copies, per-lane header copies) must not be merged
 setattr -set keep 1 a:keep %ci1 t:*dff* %i
 
@@ -40,6 +46,18 @@ setattr -set keep 1 a:keep %ci1 t:*dff* %i
 foreach unit [split [string trim [tee -q -s result.string select -list-mod $design_top/c:* %M]] "\n"] {
     setattr -mod -set keep_hierarchy 1 $unit
 }
+
+# The recoders of the header scales keep their boundary until mapping. The top digit of
+# an unsigned 16-bit scale is never two or negative, and once synth could see that, it
+# removed those slot bits and simplified the multipliers behind them. The RTL proof starts
+# from any register state, so it found no partner for the simplified cost and
+# reconstruction bits.
+foreach recoder {u_rd_est.u_lambda_recoder u_quant.u_qscale_recoder u_quant.u_dqscale_recoder} {
+    set module booth_recoder\$$design_top.$recoder
+    select -assert-mod-count 1 $module
+    setattr -mod -set keep_hierarchy 1 $module
+}
+
 # -nordff keeps the coefficient tables' index registers where the RTL has them.
 # Folded into the inferred ROMs, they came back as registers on the table outputs,
 # named after compressor-tree nets, and the netlist could not be paired with the RTL.
