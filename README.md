@@ -52,10 +52,15 @@ checks passed. Two items are open:
   that mean. The ECO rounds now read the constraints with `scan_en` free, and the
   flow's timing then agrees with sign-off (-5.6 ps). The rounds have not been run again
   with that fix.
-- RTL proof (`rtl`, in `signoff/pending`): 17 RTL registers have no partner in the
-  netlist, the high bits of the estimator's carry-save cost pair and of the
-  quantizer's reconstruction rows, and 184 registers in their fan-out differ from the
-  RTL. `equiv` and `gatesim` pass on the same netlists. The cause is not found yet.
+- RTL proof (`rtl`, in `signoff/pending`): 184 of 8,185 registers differ from the RTL
+  and 17 RTL registers have no partner. The cause is in synthesis
+  (`runs/r07_signoff/rtl_proof.rst`): the top Booth digit of each header scale is never
+  two or negative, so synthesis took those slot bits as constant zero, renumbered the
+  remaining bits of `lambda_slot` and simplified the multipliers behind them, while the
+  proof starts the RTL from any state. `flow/synth.tcl` now maps the slot arrays before
+  `synth` and keeps the three header recoders' boundary. On a floorplan database of that
+  synthesis the `rtl` check passes. The routed databases predate the change, so it
+  needs a full rebuild from synthesis.
 
 A clock-tree change is ready on the flow side and not yet in a full run: each SRAM
 clock through its own feed buffer about 30 ps ahead of the register mean, and scan
