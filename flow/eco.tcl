@@ -58,7 +58,7 @@ extract_both $build_dir/$eco_input.odb
 set ::clock_tree_built 1
 set eco_sdc constraints/$eco_mode.sdc
 if {$eco_mode eq "shift"} {
-    set eco_sdc [free_scan_enable_sdc $eco_sdc $build_dir/${eco_name}_shift.sdc]
+    set eco_sdc [free_scan_enable_sdc $eco_sdc $build_dir/${eco_name}_shift.sdc 15]
 }
 read_constraints $eco_sdc
 set_propagated_clock [all_clocks]

@@ -131,13 +131,24 @@ proc route_eco {guided out report_base} {
 # OpenSTA passes no rising edge through the clock gates, so at_mean_arrival would
 # average the free-running registers alone and count the port budgets from a later
 # register than sign-off, whose clock-gate views have no such condition.
-proc free_scan_enable_sdc {sdc out} {
+# With port_hold_margin, the port inputs' earliest arrival moves that many ps earlier,
+# since the register nearest the mean, which the budgets count from, changes with the
+# parasitics and the corners loaded: in run r07c a repair with 10 ps of margin read
+# -3.4 ps once timed with both corners.
+proc free_scan_enable_sdc {sdc out {port_hold_margin 0}} {
     set source [open $sdc]
     set text [read $source]
     close $source
     set freed [regsub -all -line {^set_case_analysis 1 \[get_ports scan_en\]$} $text ""]
     if {$freed eq $text} {
         error "free_scan_enable_sdc: $sdc holds no scan_en at 1"
+    }
+    if {$port_hold_margin != 0} {
+        set moved [regsub -all -line {^(set_input_delay \{\*\}\$\w+_edge -min) 0 } $freed "\\1 -$port_hold_margin "]
+        if {[regexp -all -line {^set_input_delay .* -min -} $moved] != 2} {
+            error "free_scan_enable_sdc: $sdc has not the two earliest input delays of clk and reg_clk"
+        }
+        set freed $moved
     }
     set copy [open $out w]
     puts -nonewline $copy $freed
