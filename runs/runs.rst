@@ -100,3 +100,13 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router and sign-off ``drc``)
      - 8,313.7 (sign-off)
      - :doc:`r07_signoff/record`
+   * - r07c
+     - ``85109ee``
+     - ECO round 2 again on r07b's round-1 database, stopped before round 3
+     - +17.6 (flow)
+     - 0
+     - -3.4 (shift, FF, flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - :doc:`r07_signoff/record`

@@ -196,6 +196,18 @@ L core, SLVT 0.1% of 56,200 cells, clock figures as in r07. ``lef-check`` and bo
 ``reset-x`` and all failure cases behave as they must. The views in ``views/`` come from
 this run.
 
+Run r07c: the shift round again with ``scan_en`` free
+----------------------------------------------------
+
+Round 2 ran again on the round-1 database of r07b with the scripts of commit
+``85109ee`` (FF alone, ``scan_en`` free in the copy of ``shift.sdc``). It repaired shift
+hold to +10 ps on its own timing, and the timing after routing, with SS and FF loaded,
+read -3.4 ps at FF. The register that the port budgets count from depends on the
+parasitics and on the corners loaded, and its earliest arrival moved by about 13 ps
+between the two sessions. The run was stopped before round 3 to leave the machine to
+run r08. The shift round now moves the port inputs' earliest arrival 15 ps earlier in
+its copy of the constraints (commit ``47c096a``), which no run has used yet.
+
 Not done in this run
 --------------------
 
