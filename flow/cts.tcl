@@ -56,20 +56,23 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
 report_cts
 array unset clock_source_of
 
-# Each SRAM gets a clock buffer of its own, a sibling of the buffer that drives the
-# nearest free-running leaf, placed beside that sibling. As a sibling of the leaf
-# itself (run r04) it arrived 35 to 57 ps after the registers around it, against the
-# SRAMs' 50 ps hold, and took hundreds of hold buffers on the SRAM inputs. Placed at
-# the SRAM pin (run r06), it lengthened the tapped net and made the free-running
-# registers 24 ps later.
+# SRAM clocks hang on the free-running tree, each through two buffers of its own: a
+# feed beside the buffer it is a sibling of, so the tapped net keeps its length, and a
+# driver at the SRAM's clock pins. With the feed's wire ending on the SRAM pins (run
+# r06), 75 um of wire and 50 fF of pins took 74 ps at FF and gave 175 ps of slew at TT.
+# The feed starts one level above the nearest leaf and moves once the tree is balanced.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
 proc gated {net} {
     while {[llength [$net getBTerms]] == 0} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver $net]
         if {[$driver findITerm GCLK] ne "NULL"} {
             return 1
         }
@@ -85,11 +88,38 @@ foreach inst [$block getInsts] {
     }
 }
 set macro_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_buffer [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set macro_pins [dict create]
 foreach {iterm source} $macro_clock_pins {
     dict lappend macro_pins [$iterm getInst] $iterm
     dict set macro_clocks [$iterm getInst] [[lindex [$source getBTerms] 0] getName]
 }
+
+# Taps run from the leaf's input net up to the root buffer's, and each feed sits
+# beside the buffer that its tap drives on the way down to that leaf
+proc connect_feed {macro level} {
+    global sram_feeds sram_taps sram_leaves sram_levels
+    set feed [dict get $sram_feeds $macro]
+    set taps [dict get $sram_taps $macro]
+    set input [$feed findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [lindex $taps $level]
+    set sibling [dict get $sram_leaves $macro]
+    if {$level > 0} {
+        set sibling [net_driver [lindex $taps [expr {$level - 1}]]]
+    }
+    $feed setLocation {*}[$sibling getLocation]
+    $feed setPlacementStatus PLACED
+    dict set sram_levels $macro $level
+    return $sibling
+}
+
+set sram_feeds [dict create]
+set sram_taps [dict create]
+set sram_leaves [dict create]
+set sram_levels [dict create]
 dict for {macro pins} $macro_pins {
     lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
     set best ""
@@ -108,29 +138,40 @@ dict for {macro pins} $macro_pins {
     if {$best eq ""} {
         error "cts: no leaf buffer for [$macro getName]"
     }
+    set taps {}
+    set tap [[$best findITerm A] getNet]
+    while {[llength [$tap getBTerms]] == 0} {
+        lappend taps $tap
+        set input [[net_driver $tap] findITerm A]
+        if {$input eq "NULL"} {
+            break
+        }
+        set tap [$input getNet]
+    }
+
     set name [string map {. _} [$macro getName]]
-    set buffer [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
+    set feed [odb::dbInst_create $block $feed_buffer clkfeed_macro_$name]
+    set feed_net [odb::dbNet_create $block clknet_feed_$name]
+    $feed_net setSigType CLOCK
+    [$feed findITerm Y] connect $feed_net
+    set driver [odb::dbInst_create $block $macro_buffer clkbuf_macro_$name]
     set net [odb::dbNet_create $block clknet_macro_$name]
     $net setSigType CLOCK
-    set tap [[$best findITerm A] getNet]
-    set sibling $best
-    foreach iterm [$tap getITerms] {
-        if {[$iterm isOutputSignal] && [[$iterm getInst] findITerm A] ne "NULL"} {
-            set sibling [$iterm getInst]
-            set tap [[$sibling findITerm A] getNet]
-        }
-    }
-    [$buffer findITerm A] connect $tap
-    [$buffer findITerm Y] connect $net
+    [$driver findITerm A] connect $feed_net
+    [$driver findITerm Y] connect $net
     foreach iterm $pins {
         $iterm connect $net
     }
-    # Placed beside its sibling, so the tapped net keeps its length and the buffer
-    # drives the wire to the SRAM
-    $buffer setLocation {*}[$sibling getLocation]
-    $buffer setPlacementStatus PLACED
-    puts [format "cts: %s clocked by %s beside %s, above leaf %s %.1f um from its pin" [$macro getName] \
-        [$buffer getName] [$sibling getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    $driver setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $driver setPlacementStatus PLACED
+
+    dict set sram_feeds $macro $feed
+    dict set sram_taps $macro $taps
+    dict set sram_leaves $macro $best
+    set sibling [connect_feed $macro [expr {min(1, [llength $taps] - 1)}]]
+    puts [format "cts: %s fed beside %s, above leaf %s %.1f um from its pin, %d taps up to the root" \
+        [$macro getName] [$sibling getName] [$best getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}] [llength $taps]]
 }
 detailed_placement
 global_connect
@@ -278,6 +319,93 @@ for {set round 0} {$round < 8} {incr round} {
     detailed_placement
     estimate_parasitics -placement
 }
+# SRAM taps. Each SRAM clock should arrive 30 ps ahead of its clock's register mean
+# at FF. Hold at the SRAM inputs binds there, since the SRAMs' 50 ps hold is the same at
+# every corner, and in run r06 the SRAM inputs had 285 ps of setup slack or more at SS.
+# A feed moves one level at a time towards that target and settles on the level that
+# came nearest.
+proc arrival_ff {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            set tag [$path tag]
+            if {[lindex $tag 1] eq "ff" && [string match "*(clock prop)*" $tag]} {
+                lappend times [expr {[$path arrival] * 1e12}]
+            }
+        }
+        $paths finish
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
+
+proc register_mean_ff {clock} {
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock] || [$inst findITerm GCLK] ne "NULL"} {
+            continue
+        }
+        if {[clock_source [[sta::sta_to_db_pin $pin] getNet]] eq $clock} {
+            lappend times [arrival_ff $pin]
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+set sram_target -30.0
+set settled [dict create]
+set tried [dict create]
+for {set round 0} {$round < 6 && [dict size $settled] < [dict size $sram_feeds]} {incr round} {
+    sta::worst_slack_cmd max
+    set means [dict create]
+    set moved 0
+    dict for {macro feed} $sram_feeds {
+        if {[dict exists $settled $macro]} {
+            continue
+        }
+        set clock [dict get $macro_clocks $macro]
+        if {![dict exists $means $clock]} {
+            dict set means $clock [register_mean_ff $clock]
+        }
+        set pin [lindex [dict get $macro_pins $macro] 0]
+        set offset [expr {[arrival_ff [get_pins [$macro getName]/[[$pin getMTerm] getName]]] - [dict get $means $clock]}]
+        set level [dict get $sram_levels $macro]
+        dict set tried $macro $level $offset
+        puts [format "cts: round %d, %-20s tap level %d, %+6.1f ps from the mean at FF" $round [$macro getName] $level $offset]
+        set next [expr {$offset > $sram_target ? $level + 1 : $level - 1}]
+        if {$next < 0 || $next >= [llength [dict get $sram_taps $macro]]} {
+            set next $level
+        }
+        if {$next == $level || [dict exists $tried $macro $next]} {
+            set best $level
+            dict for {candidate candidate_offset} [dict get $tried $macro] {
+                if {abs($candidate_offset - $sram_target) < abs([dict get $tried $macro $best] - $sram_target)} {
+                    set best $candidate
+                }
+            }
+            dict set settled $macro $best
+            if {$best == $level} {
+                continue
+            }
+            set next $best
+        }
+        connect_feed $macro $next
+        incr moved
+    }
+    if {$moved == 0} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+dict for {macro level} $sram_levels {
+    puts [format "cts: %s fed from %s, tap level %d" [$macro getName] \
+        [[net_driver [lindex [dict get $sram_taps $macro] $level]] getName] $level]
+}
+
 global_connect
 read_constraints $cts_sdc
 estimate_parasitics -placement
