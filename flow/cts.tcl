@@ -14,11 +14,6 @@ foreach flavour $place_flavours {
 }
 read_db $build_dir/place.odb
 
-# Scan chains, stitched before the timer sees the design, which makes each edit cheap
-source [file dirname [info script]]/scan_stitch.tcl
-detailed_placement
-global_connect
-
 define_scene ss -liberty $slow_libs
 define_scene ff -liberty $fast_libs
 source [file dirname [info script]]/timing.tcl
@@ -54,7 +49,12 @@ clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_L \
     -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
     -repair_clock_nets -apply_ndr none
 report_cts
-array unset clock_source_of
+
+# Scan chains, stitched on the built tree so that a chain keeps each leaf's flip-flops
+# together. A link between two leaves sees their skew and the derate of both paths
+# below the branch point: in run r06 the 3,196 such links took 461 hold buffers at
+# this stage, and the 4,641 links inside a leaf took none.
+source [file dirname [info script]]/scan_stitch.tcl
 
 # SRAM clocks hang on the free-running tree, each through two buffers of its own: a
 # feed beside the buffer it is a sibling of, so the tapped net keeps its length, and a

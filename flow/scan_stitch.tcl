@@ -1,4 +1,4 @@
-# Scan chains, stitched by location on the placed database
+# Scan chains, stitched by location on the database with its clock tree built
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -7,6 +7,7 @@ set scan_enable [[$block findBTerm $scan_enable_port] getNet]
 # Chains per clock, numbered in this order: clk takes 0 to 6, reg_clk takes 7
 set chains_per_clock {clk 7 reg_clk 1}
 set band_width 6.0
+set leaf_band_width 40.0
 set mux_master [$db findMaster AO22x1_ASAP7_75t_L]
 set inverter_master [$db findMaster INVx1_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
@@ -165,18 +166,27 @@ proc scan_input {inst} {
 }
 
 # Units by clock branch, the branches from west to east by the mean x of their
-# flip-flops, and inside a branch in serpentine order: vertical bands, up one band and
-# down the next
+# flip-flops. Inside a branch the leaves of the built tree follow each other in
+# serpentine order of their centres, and the units of a leaf in serpentine order of
+# their own: vertical bands, up one band and down the next.
 proc serpentine {unit_list} {
-    global band_width stage_rank block
+    global band_width leaf_band_width stage_rank block
     set dbu [$block getDbUnitsPerMicron]
     set height [[$block getDieArea] yMax]
     set branch_x [dict create]
     set branch_count [dict create]
+    set leaf_x [dict create]
+    set leaf_y [dict create]
+    set leaf_count [dict create]
     foreach {group insts} $unit_list {
-        set branch [clock_branch [[[lindex $insts 0] findITerm CLK] getNet]]
-        dict incr branch_x $branch [lindex [[lindex $insts 0] getLocation] 0]
+        set clock_net [[[lindex $insts 0] findITerm CLK] getNet]
+        set branch [clock_branch $clock_net]
+        lassign [[lindex $insts 0] getLocation] x y
+        dict incr branch_x $branch $x
         dict incr branch_count $branch
+        dict incr leaf_x [$clock_net getName] $x
+        dict incr leaf_y [$clock_net getName] $y
+        dict incr leaf_count [$clock_net getName]
     }
     set branch_rank [dict create]
     set means {}
@@ -188,7 +198,20 @@ proc serpentine {unit_list} {
         dict set branch_rank [lindex $pair 1] $position
         incr position
     }
-    puts "scan stitch: [dict size $branch_rank] clock branches"
+    set leaf_keys {}
+    dict for {leaf count} $leaf_count {
+        set x [expr {[dict get $leaf_x $leaf] / $count}]
+        set y [expr {[dict get $leaf_y $leaf] / $count}]
+        set band [expr {int($x / ($leaf_band_width * $dbu))}]
+        lappend leaf_keys [list [expr {wide($band) * 100000000 + ($band % 2 ? $height - $y : $y)}] $leaf]
+    }
+    set leaf_rank [dict create]
+    set position 0
+    foreach pair [lsort -integer -index 0 $leaf_keys] {
+        dict set leaf_rank [lindex $pair 1] $position
+        incr position
+    }
+    puts "scan stitch: [dict size $branch_rank] clock branches, [dict size $leaf_rank] clock leaves"
     set keyed {}
     foreach {group insts} $unit_list {
         set ranked {}
@@ -210,9 +233,9 @@ proc serpentine {unit_list} {
         foreach pair [lsort -integer -index 0 $ranked] {
             lappend ordered [lindex $pair 1]
         }
-        set branch [clock_branch [[[lindex $insts 0] findITerm CLK] getNet]]
-        set position [dict get $branch_rank $branch]
-        lappend keyed [list [expr {wide($position) * 100000000000 + wide($band) * 100000000 + $along}] $ordered [expr {[llength $insts] > 1 || [[lindex $ordered 0] findITerm SI] eq "NULL"}]]
+        set clock_net [[[lindex $insts 0] findITerm CLK] getNet]
+        set position [expr {wide([dict get $branch_rank [clock_branch $clock_net]]) * 10000 + [dict get $leaf_rank [$clock_net getName]]}]
+        lappend keyed [list [expr {$position * 100000000000 + wide($band) * 100000000 + $along}] $ordered [expr {[llength $insts] > 1 || [[lindex $ordered 0] findITerm SI] eq "NULL"}]]
     }
     return [lsort -integer -index 0 $keyed]
 }
