@@ -628,15 +628,22 @@ the synchronized request level rises.
 
 The clock tree is built on M5 with BUFx16f at the root and BUFx12f to BUFx4f below,
 and each clock gate's branch is balanced against the free-running one to keep the port
-registers within the 30 ps window. The SRAMs are held out of the tree and each gets a
-buffer of its own, tapped one level above the free-running leaf nearest its clock pin
-and placed beside the buffer it is a sibling of, so that the tapped net keeps its
-length. In run r06 the SRAM clocks arrived from 19 ps before to 68 ps after the mean of
-the clock at FF, the latest at the residual buffer farthest from its tap. Tapped at
-the leaf's own input they arrived 35 to 57 ps late (run r04), and placed at the SRAM pin
-they lengthened the tapped net and moved the port registers out of their window.
-The scan chains keep each clock branch together, ordered by location inside it, so that
-a scan link rarely sees the skew between two branches.
+registers within the 30 ps window. The SRAMs are held out of the tree. Each SRAM clock
+runs through a BUFx8 feed, placed beside the free-running tree buffer it taps, and a
+driver at the SRAM's clock pins. The clock-tree stage moves the feed up the tree one
+level at a time and keeps the level whose arrival comes nearest 30 ps ahead of the
+register mean at FF. An early SRAM clock costs nothing, because the SRAM inputs have at
+least 285 ps of setup slack at SS, while the SRAMs' hold time is 50 ps at every corner.
+In run r06 one BUFx12f beside a level-2 buffer drove up to 75 um of wire into each
+SRAM's pins, the SRAM clocks arrived up to 68 ps after the mean at FF, and 1,502 hold
+cells stood ahead of SRAM inputs. In run r08 they arrive 15 to 33 ps before the mean at
+FF. The feed is a BUFx8 rather than a BUFx12f because six feeds load the root nets of
+the free-running tree, and the larger input made the port registers later.
+
+The scan chains are stitched once the tree is built. Each clock branch stays together,
+its leaves follow each other in serpentine order in 40 um bands, and the flip-flops of
+one leaf stay together, so that a scan link rarely sees the skew between two leaves
+(346 links cross leaves, against 3,196 when the chains were ordered by location alone).
 
 Floorplan
 ---------

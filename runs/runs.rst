@@ -89,3 +89,14 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router and sign-off ``drc``)
      - 8,316.6 (sign-off)
      - :doc:`r07_signoff/record`
+   * - r08
+     - ``f613fdb``
+     - rebuilt from the clock tree with SRAM clock feeds and scan chains by clock leaf;
+       final database, views, full sign-off (SIGNOFF OPEN: RTL proof pending)
+     - +23.8 (sign-off)
+     - 0
+     - +6.2 (shift, FF, sign-off)
+     - 0
+     - 0 (router and sign-off ``drc``)
+     - 8,166.7 (sign-off)
+     - :doc:`r08_signoff/record`
