@@ -8,65 +8,61 @@ rate over 4x4 coefficient groups, and sends the levels of the cheapest allowed s
 the entropy coder. It is a flat ASAP7 hard macro with an L-shaped outline, running at
 1.0 GHz with two transform lanes and taking one region every 512 cycles.
 
-![Final 2-lane block, run r07b](runs/r07_signoff/layout.png)
+![Final 2-lane block, run r08](runs/r08_signoff/layout.png)
 
 ## Targets and results
 
 The block is built at two transform lanes. The RTL is frozen at commit `351f6c7` and
 the outline at a 157.68 um box with a 63.18 um notch (L core 19,528 um2). The figures
-below come from run r07b (`runs/r07_signoff/record.rst`): the routed database of run
-r06 taken through the ECO rounds of commit `8844436`, the final database, the hand-off
-views and a full `signoff run` (`signoff_run_r07b.txt`, figures in `runs/signoff.csv`).
-The own measurements come from `make measure` on the same final database.
+below come from run r08 (`runs/r08_signoff/record.rst`): the placement database of run
+r06 rebuilt from the clock tree with the flow of commit `f613fdb`, then the ECO rounds,
+the final database, the hand-off views and a full `signoff run`
+(`runs/r08_signoff/signoff_run.txt`, figures in `runs/signoff.csv`). The own
+measurements come from `make measure` on the same final database. Later commits
+change synthesis (for the RTL proof) and the shift round's port margin, and no full
+run has used them yet, so a clean rebuild of this checkout is not run r08.
 
-| Target | Specification | Measured (run r07b) | Source |
+| Target | Specification | Measured (run r08) | Source |
 |---|---|---|---|
-| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | +17.6 ps (func), +444 ps (shift) | sign-off `slack` |
-| Hold at SS, TT and FF, 10 ps | slack >= 0 | func: +25.4 SS, +15.1 TT, +10.0 FF; shift: +2.4 SS, +0.1 TT, **-5.5 FF** (6 endpoints on register access fields) | sign-off `slack` |
-| Register clock 250 MHz, 120 ps | slack >= 0 | met (within the setup figure above) | sign-off `slack` |
-| Port budgets | residual 450 ps, ready 400 ps, level 350 ps, register port 2.0 ns | met, counted from the register nearest the mean clock arrival, except shift-mode hold on the register access fields (row above) | sign-off `sdc`, `slack`; `make liberty-check` |
-| Clocks | sharp edges, port registers near the mean | pass; clk insertion 274.9 ps mean at SS, 163.3 ps at FF, skew 79.4 / 57.2 ps; port registers within 30 ps (worst +28.2 ps) | sign-off `clocks`, `make measure` |
+| Setup at SS, 1.0 GHz, 5% OCV, 30 ps | slack >= 0 | +23.8 ps (func), +445 ps (shift) | sign-off `slack` |
+| Hold at SS, TT and FF, 10 ps | slack >= 0 | func: +26.9 SS, +16.4 TT, +10.0 FF; shift: +23.6 SS, +14.4 TT, +6.2 FF | sign-off `slack` |
+| Register clock 250 MHz, 120 ps | slack >= 0 | met | sign-off `slack` |
+| Port budgets | residual 450 ps, ready 400 ps, level 350 ps, register port 2.0 ns | met, counted from the register nearest the mean clock arrival | sign-off `sdc`, `slack`; `make liberty-check` |
+| Clocks | sharp edges, port registers near the mean | pass; clk insertion 276.9 ps mean at SS, 164.3 ps at FF, skew 85.1 / 61.0 ps; port registers within 30 ps (worst +20.0 ps); SRAM clocks 15 to 33 ps before the mean at FF | sign-off `clocks`, `make measure` |
 | Electrical | slew, capacitance, port buffers | pass | sign-off `electrical` |
 | Throughput | <= 512 cycles a region at 2 lanes (256 at 4) | 512 | bench `test=workload` |
 | Latency, last residual to first level | <= 720 cycles at 2 lanes (360 at 4) | 670 | bench `test=latency` |
 | Bit-exact to the reference model | every beat | 12 of 12 bench runs on the RTL (and 12 of 12 at 4 lanes), and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
 | Netlists | equal to the RTL | final equal to synthesized (`equiv` passes); RTL proof **open**, 184 of 8,185 registers differ | sign-off `equiv`, `rtl` |
-| Cells | about 48,000 (limit 96,000) | 54,941 synthesized, 14% over the estimate; 56,200 placed | sign-off `size` |
-| SLVT share | <= 32% of cells | 0.1% of 56,200 cells | `scripts/slvt_share.py` |
-| Starting utilization | 54% | 54.0% of the L core at freeze; 58.8% at the final database (cells, taps and SRAMs) | floorplan log, `scripts/utilization.py` |
+| Cells | about 48,000 (limit 96,000) | 54,941 synthesized, 14% over the estimate; 54,172 placed | sign-off `size` |
+| Hold buffers | | 983 in the final database (204 at SRAM inputs, 58 on scan links), against 3,032 in run r07b | `make measure` |
+| SLVT share | <= 32% of cells | 0.1% of 54,172 cells | `scripts/slvt_share.py` |
+| Starting utilization | 54% | 54.0% of the L core at freeze; 58.0% at the final database (cells, taps and SRAMs) | floorplan log, `scripts/utilization.py` |
 | Signal layers | M1 to M7, M8 and M9 grid only | routed on M2 to M7, 0 router violations | sign-off `routing` |
-| Static IR drop | <= 3% per rail | VDD 2.08%, VSS 1.79% at 77.1 mW | sign-off `ir` |
-| Power | reported | 77.1 mW on the sustained workload (51.4 mW of it the SRAMs' stated power) | sign-off `power` |
+| Static IR drop | <= 3% per rail | VDD 2.07%, VSS 1.79% at 77.0 mW | sign-off `ir` |
+| Power | reported | 77.0 mW on the sustained workload | sign-off `power` |
 | DRC, LVS | kit decks | pass (DRC on 52 of 256 windows, LVS traced to the cells' pins) | sign-off `drc`, `lvs` |
 | Coverage, mutants | 90%; 85% and 70% | lines 99.4%, branches 98.1%; mutants 90% and 95% | sign-off |
-| Hand-off views | GDS, LEF, netlist, SS and FF models | built by `make handoff`; LEF and models checked against the database (`make handoff-check`) | `views/`, `doc/integration.rst` |
+| Hand-off views | GDS, LEF, netlist, SS and FF models | built by `make handoff` from r08; LEF and models checked against the database (`make handoff-check`) | `views/`, `doc/integration.rst` |
 
 ## Status
 
-The block is not signed off. The full sign-off run r07b says SIGNOFF FAIL with 27
-checks passed. Two items are open:
+The block is not signed off. The full sign-off run r08 says SIGNOFF OPEN: 27 checks
+pass, and the only failed item is the RTL proof, which is on the pending list. Every
+setup and hold check passes in both modes at SS, TT and FF. `lock` was not applicable
+in that run's checkout and passed in a run of `--only lock` there.
 
-- Hold in shift mode at FF: six register access fields miss by up to 5.5 ps. The flow
-  read them at +10 ps, because its shift-mode constraints held `scan_en` at 1 before
-  the mean clock arrival was taken, and OpenSTA then leaves the gated registers out of
-  that mean. The ECO rounds now read the constraints with `scan_en` free, and the
-  flow's timing then agrees with sign-off (-5.6 ps). The rounds have not been run again
-  with that fix.
-- RTL proof (`rtl`, in `signoff/pending`): 184 of 8,185 registers differ from the RTL
-  and 17 RTL registers have no partner. The cause is in synthesis
-  (`runs/r07_signoff/rtl_proof.rst`): the top Booth digit of each header scale is never
-  two or negative, so synthesis took those slot bits as constant zero, renumbered the
-  remaining bits of `lambda_slot` and simplified the multipliers behind them, while the
-  proof starts the RTL from any state. `flow/synth.tcl` now maps the slot arrays before
-  `synth` and keeps the three header recoders' boundary. On a floorplan database of that
-  synthesis the `rtl` check passes. The routed databases predate the change, so it
-  needs a full rebuild from synthesis.
-
-A clock-tree change is ready on the flow side and not yet in a full run: each SRAM
-clock through its own feed buffer about 30 ps ahead of the register mean, and scan
-chains stitched after the tree by clock leaf. At global route it takes the hold
-buffers from 2,764 to 742 (r06 placement database). Release 1.0 (a `make signoff` from
-a clean checkout with `signoff run --release`) has not been made.
+The RTL proof (`rtl`, in `signoff/pending`) finds 184 of 8,185 registers different
+from the RTL and 17 RTL registers without a partner. The cause is in synthesis
+(`runs/r07_signoff/rtl_proof.rst`): the top Booth digit of each header scale is never
+two or negative, so synthesis took those slot bits as constant zero, renumbered the
+remaining bits of `lambda_slot` and simplified the multipliers behind them, while the
+proof starts the RTL from any state. `flow/synth.tcl` now maps the slot arrays before
+`synth` and keeps the three header recoders' boundary, and on a floorplan database of
+that synthesis the `rtl` check passes. A full rebuild from synthesis with it has not
+been made. Release 1.0 (a `make signoff` from a clean checkout with `signoff run
+--release`) has not been made either, and `doc/integration.rst` still gives the tables
+of run r07's final database.
 
 Closed: specification at two lanes with its review (R14 to R23), reference model, RTL
 (frozen at two lanes; the 4-lane build stays legal), testbench with phase sweeps,
