@@ -12,9 +12,8 @@ The tables below are written by ``scripts/integration_figures`` from the hand-of
 and the reports of one run, and each names that run. They are committed together with
 the generator under ``doc/integration/``. After a new run, ``make integration-figures
 RUN="run rNN final database"`` writes them again. The present tables come from the
-run r07 final database, which the final stage of run r07 wrote after its ECO rounds
-and which has not been through a full sign-off run yet. They must be written again from
-the release run.
+final database of run r08, whose full sign-off run is recorded in
+``runs/r08_signoff``. They must be written again from the release run.
 
 Views
 -----
