@@ -61,8 +61,8 @@ proof starts the RTL from any state. `flow/synth.tcl` now maps the slot arrays b
 `synth` and keeps the three header recoders' boundary, and on a floorplan database of
 that synthesis the `rtl` check passes. A full rebuild from synthesis with it has not
 been made. Release 1.0 (a `make signoff` from a clean checkout with `signoff run
---release`) has not been made either, and `doc/integration.rst` still gives the tables
-of run r07's final database.
+--release`) has not been made either. The integration notes give the tables of run
+r08's final database.
 
 Closed: specification at two lanes with its review (R14 to R23), reference model, RTL
 (frozen at two lanes; the 4-lane build stays legal), testbench with phase sweeps,
