@@ -12,8 +12,8 @@ The tables below are written by ``scripts/integration_figures`` from the hand-of
 and the reports of one run, and each names that run. They are committed together with
 the generator under ``doc/integration/``. After a new run, ``make integration-figures
 RUN="run rNN final database"`` writes them again. The present tables come from the
-final database of run r08, whose full sign-off run is recorded in
-``runs/r08_signoff``. They must be written again from the release run.
+final database of run r09, the release run of release 1.0 (commit ``b72a8a5``), and
+the static drop from its ``signoff run --release`` (``runs/r09_release``).
 
 Views
 -----

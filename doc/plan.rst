@@ -63,7 +63,7 @@ a column pass, each with rounding, an arithmetic right shift and a clip to 16 bi
 ``clip16`` limits to -32768..32767. The shifts are those of the AVS2 reference encoder
 for 10-bit video (forward transform routines of the xavs2 encoder, with ``LIMIT_BIT`` 16
 and ``FACTO_BIT`` 5), which give 4 and 9 for 16x16, 3 and 8 for 8x8, 4 and 7 for 16x4,
-and 2 and 9 for 4x16. The reference encoder truncates the 16-bit result where we clip.
+and 2 and 9 for 4x16. The reference encoder truncates the 16-bit result where this design clips.
 The clip only acts on inputs outside the 11-bit residual range of real video.
 
 ``M_N`` is the N-point AVS2 integer DCT (IEEE 1857.4, the integer transform matrices,
@@ -637,7 +637,7 @@ least 285 ps of setup slack at SS, while the SRAMs' hold time is 50 ps at every 
 In run r06 one BUFx12f beside a level-2 buffer drove up to 75 um of wire into each
 SRAM's pins, the SRAM clocks arrived up to 68 ps after the mean at FF, and 1,502 hold
 cells stood ahead of SRAM inputs. In run r08 they arrive 15 to 33 ps before the mean at
-FF. The feed is a BUFx8 rather than a BUFx12f because six feeds load the root nets of
+FF, and in run r09 (release 1.0) 20 to 33 ps, with 173 hold cells ahead of SRAM inputs. The feed is a BUFx8 rather than a BUFx12f because six feeds load the root nets of
 the free-running tree, and the larger input made the port registers later.
 
 The scan chains are stitched once the tree is built. Each clock branch stays together,

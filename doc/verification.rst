@@ -364,7 +364,7 @@ Figures
 
 A stalled edge is one at which ``lvl_valid`` is high and ``lvl_ready`` low. The bench
 also counts the unstalled edges on their own and fails unless the two add up to the
-edges between the decision beats. We measure the period between decision beats rather
+edges between the decision beats. The period is measured between decision beats rather
 than from the first header to the last level beat, because that span also holds one
 region's input, latency and output. In ``+test=workload`` (seed 1) at four lanes that is
 439 cycles, which would add 19 cycles to each of its 23 intervals and give 275 for a
@@ -609,8 +609,8 @@ edge after its domain's pin falls, where the domain enters reset (:doc:`interfac
 list of ``staurolite_tq`` and stops when the testbench leaves a one-bit output unchecked.
 Today these are ``res_ready``, ``lvl_valid`` and ``reg_ack``.
 
-The RTL's own assertions fail on the unknown state before reset. We count those and
-ignore them, but an assertion that fails after the ``clk`` domain has entered reset fails
+The RTL's own assertions fail on the unknown state before reset. Those are counted and
+ignored, but an assertion that fails after the ``clk`` domain has entered reset fails
 the check. The script prints one line per output and ends with ``reset-x: PASS`` or
 ``reset-x: FAIL``, and exits 1 on a failure. It exits 2 when the check cannot run, for
 example on a missing or old tool, a compile error, a time-out, a run that stops early or
@@ -662,3 +662,9 @@ cycle, and at two lanes from run r05 on (commit ``5a3f861``), where every run pa
 sub-cycle reset pulses are applied only at the phases listed above. Scan shift is
 simulated only by the flush above, which checks the chains' order and length, not
 capture.
+
+Sign-off's RTL proof compares the synthesized netlist with the RTL only with
+``scan_en`` and ``test_mode`` at 0, leaves the scan outputs out, and in run r09 settled
+27 of its 25,218 compare points (bits of the quantizer's ``dqscale_slot`` registers) by
+20,000 random cycles rather than by proof. The bench and ``gatesim`` run the same
+netlists against the reference model, but no formal check covers those 27 points.

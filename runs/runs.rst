@@ -121,3 +121,15 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router and sign-off ``drc``)
      - 8,166.7 (sign-off)
      - :doc:`r08_signoff/record`
+   * - r09
+     - ``d593116`` (flow), ``b72a8a5`` (release 1.0)
+     - clean checkout rebuilt from synthesis with the RTL-proof synthesis fix and the
+       shift round's 15 ps port margin; final database, views, full sign-off
+       (SIGNOFF PASS, 29 passed) and ``signoff run --release``
+     - +31.9 (sign-off)
+     - 0
+     - +10.0 (func and shift, FF, sign-off)
+     - 0
+     - 0 (router and sign-off ``drc``)
+     - 8,168.9 (sign-off)
+     - :doc:`r09_release/record`

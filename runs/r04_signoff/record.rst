@@ -228,7 +228,7 @@ in this run.
 Causes of the open items
 ------------------------
 
-After the third run we looked for the causes of the clock-pin slew, the failed third
+After the third run, this section looks for the causes of the clock-pin slew, the failed third
 ECO round, the RTL proof and the number of hold buffers, so that the 2-lane rebuild
 takes the fixes into its flow scripts. Every figure below was measured on the r04
 databases, netlists and logs, or on sign-off's existing reports. The ECO trials ran on
@@ -303,12 +303,12 @@ split of a two-cluster sink set left one leaf with sinks from both clusters:
    [INFO CTS-0101]  Average sink wire length 77.23 um
 
 The flow never measures clock-pin slew (``scripts/clock_report.tcl`` reports latency
-and skew only), so this was first seen by sign-off. For the rebuild we plan two
+and skew only), so this was first seen by sign-off. The rebuild plans two
 changes, neither of them tried yet. The register port's capture registers get a
 placement region beside the port pins in ``flow/place.tcl``, so their clock net stays
 compact and the address fields take the long wire on the data side instead. That data
 side was not timed. The clock report also gets the worst clock-pin slew with the TT
-libraries, so that the clock-tree stage fails on it. We expect no help from a smaller
+libraries, so that the clock-tree stage fails on it. No help is expected from a smaller
 ``-sink_clustering_max_diameter``, since clustering was not applied to this net.
 
 Third ECO round
@@ -318,7 +318,7 @@ The third round stopped because of how the router holds the routed nets, not bec
 of round 2's changes. ``net1818`` (``place1818``, a BUFx3 from placement repair, and 28
 loads) has the same pins and the same wires in ``route.def`` and ``final.def``. Neither
 ECO round touched it, and round 3 was the first session whose setup repair had
-anything to move. We ran the round's repair on a copy of ``eco2.odb`` in eleven command
+anything to move. The round's repair ran on a copy of ``eco2.odb`` in eleven command
 orders, each with ``eco2.spef`` read for SS and FF, the functional constraints and
 ``remove_fillers`` first:
 
@@ -367,8 +367,8 @@ The crash came in a session in which no ``global_route`` command had run, so the
 router's database callback was already active, and the router must be started before
 any repair. RSZ-0074 follows the net's detailed wire. Every order that left the
 wire of ``net1818`` in place failed on it, even after a fresh global route with pin
-access, while the same repair went through once that wire was destroyed. We take it
-that the router builds the incremental route of a net that still has its detailed
+access, while the same repair went through once that wire was destroyed. The likely reading
+is that the router builds the incremental route of a net that still has its detailed
 wire from that wire, and that for some nets (``net1818``, and the four of the EST-0026
 warnings) the result does not reach every pin. The router's source was not read to
 confirm this.
@@ -428,8 +428,8 @@ registers. The fix is to stop the merge:
    +# the inferred ROMs and memory_map rebuilds them on the table outputs.
    +synth -top $design_top -flatten -booth -noabc -nordff
 
-We ran the front half of ``flow/synth.tcl`` (up to ``rename -wire``) three times on the
-4-lane RTL and compared the flip-flop names with the proof's lists:
+The front half of ``flow/synth.tcl`` (up to ``rename -wire``) ran three times on the
+4-lane RTL, and its flip-flop names were compared with the proof's lists:
 
 .. list-table::
    :header-rows: 1

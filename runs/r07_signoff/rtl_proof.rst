@@ -142,7 +142,7 @@ example), and the column transform alone grows by 600 to 700 cells. The committe
 netlist fills 54.1% of the L core at the floorplan, as the r07 netlist does, against
 55.0% and 55.2% for the ``-keepdc`` trials.
 
-We timed each floorplan database in functional mode at SS with ideal clocks and no
+Each floorplan database was timed in functional mode at SS with ideal clocks and no
 wires. The worst slack is not a useful guide here, because the synthesis that changed
 only the arrays moved the quantizer's reconstruction stage from +84.8 to +8.1 ps,
 although none of those arrays lies in that stage. The committed netlist reads
@@ -157,3 +157,11 @@ or taken through the ECO rounds, so its timing with wires, ``structure`` (the fl
 database has no scan chains yet), ``gatesim``, ``equiv``, the bench, the scan flush and
 a full sign-off run are still to come at the next rebuild. The proof above ran on a
 floorplan database, not on a final one.
+
+Result
+------
+
+Run r09 (``runs/r09_release``) rebuilt the block from this synthesis and passed
+``rtl`` on its final netlist (7 of 7 items), with the other checks above in the same
+full sign-off run. The proof left 27 of 25,218 compare points, all bits of the
+quantizer's ``dqscale_slot``, to 20,000 random cycles.
