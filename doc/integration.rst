@@ -255,11 +255,12 @@ Throughput and latency
 ----------------------
 
 An instance takes one region every 512 cycles of ``clk``, leaving out stalled cycles, as
-the testbench's sustained workload measured at two lanes (run r05). At 1.0 GHz it decides
+the testbench's sustained workload measured at two lanes (run r05, and again in the
+bench check of release run r09). At 1.0 GHz it decides
 1.95 million regions a second and four instances 7.81 million. 8K60 video has 7.78 million 16x16 regions of
 luma a second (7680 x 4320 x 60 / 256), which the four instances cover with 0.5% to
 spare, and only while ``lvl_ready`` stays high. The level stream of a region starts 670
 cycles after its last residual sample with ``lvl_ready`` high, as the testbench's
-``latency`` run measured (run r05), against a limit of 720 cycles. Each refused level
+``latency`` run measured (run r05, and again in run r09), against a limit of 720 cycles. Each refused level
 beat stalls the whole engine for one cycle, so the entropy coder's backpressure adds to
 both figures cycle for cycle.
