@@ -3,12 +3,34 @@
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 YOSYS ?= yosys
 OPENROAD ?= openroad
-DESIGN_JSON ?= design.json
 
-BUILD := build/flow
+# Speed grade: 1000 (clk at 1.0 GHz, the default) or 1100 (1.1 GHz). Each grade has its
+# own build folder, hand-off views and sign-off variant; flow/grades/GRADE.tcl holds its
+# clk period and the knobs of its flow steps.
+GRADES := 1000 1100
+GRADE ?= 1000
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not a speed grade; the grades are $(GRADES))
+endif
+grade_file := flow/grades/$(GRADE).tcl
+CLK_PERIOD_PS := $(shell sed -n 's/^set clk_period_ps \([0-9][0-9]*\)$$/\1/p' $(grade_file))
+ifeq ($(CLK_PERIOD_PS),)
+$(error $(grade_file) gives no clk_period_ps)
+endif
+# The 1.0 GHz grade keeps design.json; a faster grade has its own design description
+DESIGN_JSON ?= $(if $(filter 1000,$(GRADE)),design.json,design_$(GRADE).json)
+export FLOW_GRADE := $(GRADE)
+export CLK_PERIOD_PS
+
+BUILD := build/$(GRADE)/flow
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
 export FLOW_BUILD := $(BUILD)
+
+# Sign-off of this grade: the configuration's variant, named staurolite_tq-GRADE
+SIGNOFF_CONFIG := signoff/staurolite_tq.toml
+SIGNOFF_VARS := -D grade=$(GRADE) -D clk_period_ps=$(CLK_PERIOD_PS) -D design=$(DESIGN_JSON)
+SIGNOFF_OUT := build/signoff/staurolite_tq-$(GRADE)
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -39,7 +61,7 @@ rtl_includes := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open
 bench_files := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['files']))")
 bench_runs := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
 endif
-synth_scripts := flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/abc.script
+synth_scripts := flow/synth.tcl flow/platform.tcl flow/clock_gate_map.v flow/abc.script $(grade_file)
 
 $(BUILD)/synth.files: FORCE
 	@test -f $(DESIGN_JSON) || (echo "synth: $(DESIGN_JSON) is missing"; false)
@@ -60,7 +82,7 @@ $(BUILD)/synth.v: $(BUILD)/synth.stamp
 synth: $(BUILD)/synth.v
 
 # OpenROAD stages; each reads the database of the stage before it
-common_scripts := flow/common.tcl flow/settings.tcl flow/platform.tcl
+common_scripts := flow/common.tcl flow/settings.tcl flow/platform.tcl flow/vt_swap.tcl $(grade_file)
 
 floorplan_inputs := $(BUILD)/synth.v flow/floorplan.tcl flow/scan_swap.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl $(common_scripts)
 place_inputs := $(BUILD)/floorplan.odb flow/place.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
@@ -115,7 +137,7 @@ flow-check: $(BUILD)/place.odb
 
 # Sign-off's constraint and tap checks on the placed database
 early: $(BUILD)/place.odb
-	signoff run signoff/staurolite_tq.toml --early $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --early $(BUILD)/place.odb --out $(SIGNOFF_OUT)_early
 
 # Global placement alone, for the landing checks
 global_place_inputs := $(BUILD)/floorplan.odb flow/global_place.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
@@ -170,7 +192,7 @@ reset-x-bad:
 	else echo "reset-x-bad: the broken copy was not caught (exit $$status)"; false; fi
 
 signoff-quick:
-	signoff run signoff/staurolite_tq.toml --only lock,design,bench --out build/signoff_quick
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench --out $(SIGNOFF_OUT)_quick
 
 # Continuous integration: the test command of the README
 ci:
@@ -181,7 +203,7 @@ ci:
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, and --release applies the release bars.
 signoff: handoff handoff-check handoff-bad flow-check scan-flush scan-flush-bad reset-x reset-x-bad measure measure-bad
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final.def | tee $(REPORTS)/slvt_share_final.txt
-	signoff run signoff/staurolite_tq.toml -j 8 $(SIGNOFF_FLAGS)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 $(SIGNOFF_FLAGS)
 
 include flow/handoff.mk
 include flow/measure.mk

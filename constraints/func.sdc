@@ -1,7 +1,15 @@
 # Staurolite-TQ functional mode, in ps and fF
 
+# Speed grade: clk period in ps, 1000 for the 1.0 GHz grade (the default) and 909 for
+# 1.1 GHz. The flow and sign-off set CLK_PERIOD_PS from flow/grades/GRADE.tcl.
+if {[info exists ::env(CLK_PERIOD_PS)]} {
+    set clk_period $::env(CLK_PERIOD_PS)
+} else {
+    set clk_period 1000
+}
+
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
@@ -59,11 +67,11 @@ set_output_delay {*}$reg_edge -min 0 [get_ports {reg_ack reg_rdata[*]}]
 # gives the timer a launch for that bound.
 set access_fields [get_ports {reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$clk_edge 0 $access_fields
-set_max_delay 1000 -ignore_clock_latency -from $access_fields
+set_max_delay $clk_period -ignore_clock_latency -from $access_fields
 # Hold on these held fields has no meaning, because they never change while the capture gate is open.
 set_false_path -hold -from $access_fields
 
-# Scan ports carry no shift in this mode, so they get half a period each way.
+# Scan ports carry no shift in this mode, so they get 500 ps each way (half the 1.0 GHz period).
 # Chains 0 to 6 run on clk and chain 7 on reg_clk.
 set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
@@ -79,15 +87,15 @@ set_output_delay {*}$reg_edge -min 0 [get_ports {scan_out[7]}]
 # Resets
 # rst_n and reg_rst_n are asynchronous and reach only the clearing stages of their synchronizers
 # here. The bound of one clk period keeps their wires short enough for a reset to act in that cycle.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # An asynchronous pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # Clock crossings
 # clk and reg_clk are asynchronous. Every crossing lands on a two-flop synchronizer, or carries data that
 # is held while a synchronized level selects it, so the path only needs a bound of one clk period.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 # Hold between unrelated clocks has no meaning, and the synchronizers take the metastability.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

@@ -1,5 +1,6 @@
 # Libraries, layers and threads for every OpenROAD stage
 source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/vt_swap.tcl
 
 set build_dir $::env(FLOW_BUILD)
 set report_dir $build_dir/reports

@@ -417,6 +417,7 @@ source [file dirname [info script]]/../scripts/clock_report.tcl
 # about 3,300 buffers on scan links that had 0 to 15 ps of their own.
 set_thread_count $place_threads
 repair_design
+swap_to_slvt $vt_swap_margin_ps $vt_swap_share 3 ss
 repair_timing -setup -repair_tns 100 -max_utilization 80
 repair_timing -hold -hold_margin 8 -max_utilization 80
 set_thread_count $stage_threads

@@ -161,6 +161,7 @@ if {$still_open > 0} {
 }
 if {$eco_mode eq "func"} {
     repair_design -slew_margin $slew_margin -max_utilization 85
+    swap_to_slvt [expr {max($vt_swap_margin_ps, $setup_margin)}] $vt_swap_share 3 ss
     repair_timing -setup -setup_margin $setup_margin -max_utilization 85
 }
 repair_timing -hold -hold_margin $hold_margin -max_utilization 85

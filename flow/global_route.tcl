@@ -36,6 +36,7 @@ report_worst_slack -min
 # Timing repair on global-route parasitics
 global_route -start_incremental
 repair_design
+swap_to_slvt $vt_swap_margin_ps $vt_swap_share 3 ss
 repair_timing -setup -repair_tns 100 -max_utilization 80
 # Hold margin as in the ECO rounds, 10 ps over the uncertainty
 repair_timing -hold -hold_margin 10 -max_utilization 80

@@ -1,8 +1,8 @@
 # GDS, scan flush and hand-off views of the routed block; included by the Makefile
 
-HANDOFF := build/handoff
+HANDOFF := build/$(GRADE)/handoff
 CHECKS := $(HANDOFF)/checks
-VIEWS := views
+VIEWS := views/$(GRADE)
 
 .PHONY: gds scan-flush scan-flush-bad handoff handoff-check handoff-bad lef-check liberty-check views integration-figures
 
@@ -115,7 +115,7 @@ $(CHECKS)/clock_%.txt: $(BUILD)/final.odb scripts/mode_clock_report.tcl scripts/
 
 # Tables of doc/integration.rst from the views, the checks and sign-off's ir check.
 # Run after handoff-check and a sign-off run, and name the run, as in RUN="run r07 final database".
-IR_REPORT ?= build/signoff/staurolite_tq/report.json
+IR_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 integration-figures: $(handoff_views) $(CHECKS)/clock_func.txt $(CHECKS)/clock_shift.txt scripts/integration_figures
 	@test -n "$(RUN)" || (echo 'integration-figures: name the run, as in RUN="run r07 final database"'; false)

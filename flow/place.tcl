@@ -15,6 +15,10 @@ report_design_area
 repair_design
 report_design_area
 
+# SLVT on the paths that miss the grade's margin with ideal clocks
+estimate_parasitics -placement
+swap_to_slvt $vt_swap_margin_ps $vt_swap_share
+
 # Detailed placement; cells that repair added or resized join the supplies first
 global_connect
 detailed_placement

@@ -1,6 +1,17 @@
 # Staurolite-TQ flow settings, by stage
 source [file dirname [info script]]/platform.tcl
 
+# Speed grade: its clk period and the knobs of its flow steps. The Makefile exports
+# FLOW_GRADE and CLK_PERIOD_PS, which constraints/func.sdc reads.
+if {![info exists ::env(FLOW_GRADE)]} {
+    error "settings: FLOW_GRADE is not set; run the flow through make (GRADE=1000 or 1100)"
+}
+set flow_grade $::env(FLOW_GRADE)
+source [file dirname [info script]]/grades/$flow_grade.tcl
+if {![info exists ::env(CLK_PERIOD_PS)] || $::env(CLK_PERIOD_PS) != $clk_period_ps} {
+    error "settings: CLK_PERIOD_PS must be the grade's $clk_period_ps ps"
+}
+
 # Threads, pinned so that runs repeat exactly
 set stage_threads 4
 set place_threads 8

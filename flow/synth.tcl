@@ -7,7 +7,11 @@ set synth_corner SS
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
 set pass_buffer {BUFx2_ASAP7_75t_L A Y}
-set abc_period_ps 1000
+# ABC maps to the speed grade's clk period (flow/grades/GRADE.tcl, through the Makefile)
+if {![info exists ::env(CLK_PERIOD_PS)] || ![string is integer -strict $::env(CLK_PERIOD_PS)]} {
+    error "synth: CLK_PERIOD_PS is not set; run synthesis through make"
+}
+set abc_period_ps $::env(CLK_PERIOD_PS)
 
 set out_dir $::env(SYNTH_OUT)
 set file_list [split [string trim [read [open $::env(SYNTH_FILES)]]] "\n"]

@@ -35,7 +35,7 @@ step reset_x make reset-x
 step reset_x_bad make reset-x-bad
 step flow_global_place make global-place
 step floorplan_targets make flow-check-global
-step signoff_early signoff run signoff/staurolite_tq.toml --early build/flow/global_place.odb \
+step signoff_early signoff run signoff/staurolite_tq.toml --early build/1000/flow/global_place.odb \
     --out build/ci/signoff_early -j 4
 
 echo "== signoff_function"

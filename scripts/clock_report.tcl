@@ -1,8 +1,8 @@
 # Clock insertion delay and skew at every register and SRAM clock pin
 #
 # Sourced by a flow stage with the design and constraints loaded, or run alone:
-#   CLOCK_REPORT_DB=build/flow/cts.odb [CLOCK_REPORT_SPEF=build/flow/final.spef] \
-#   FLOW_BUILD=build/flow openroad -no_init -no_splash -exit scripts/clock_report.tcl
+#   CLOCK_REPORT_DB=build/1000/flow/cts.odb [CLOCK_REPORT_SPEF=build/1000/flow/final.spef] \
+#   FLOW_BUILD=build/1000/flow openroad -no_init -no_splash -exit scripts/clock_report.tcl
 
 if {[info exists ::env(CLOCK_REPORT_DB)] && [ord::get_db_block] eq "NULL"} {
     source [file dirname [info script]]/../flow/common.tcl

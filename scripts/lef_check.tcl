@@ -1,5 +1,5 @@
 # The hand-off LEF read back against the final database: outline, pins and supply straps
-#   LEF_CHECK_FILE=build/handoff/staurolite_tq.lef FLOW_BUILD=build/flow \
+#   LEF_CHECK_FILE=build/1000/handoff/staurolite_tq.lef FLOW_BUILD=build/1000/flow \
 #   openroad -no_init -no_splash -exit scripts/lef_check.tcl
 
 source [file dirname [info script]]/../flow/settings.tcl

@@ -1,5 +1,5 @@
 # Clock insertion and skew of the final database in one mode, at SS and FF
-#   CLOCK_MODE=shift CLOCK_REPORT_FILE=build/handoff/checks/clock_shift.txt FLOW_BUILD=build/flow \
+#   CLOCK_MODE=shift CLOCK_REPORT_FILE=build/1000/handoff/checks/clock_shift.txt FLOW_BUILD=build/1000/flow \
 #   openroad -no_init -no_splash -exit scripts/mode_clock_report.tcl
 
 source [file dirname [info script]]/../flow/common.tcl

@@ -1,18 +1,29 @@
-# Staurolite-TQ sign-off configuration
+# Staurolite-TQ sign-off configuration. Each speed grade is a variant, so the locked
+# limits bind both: make signoff passes the grade's variables (Makefile, SIGNOFF_VARS).
+#   1.0 GHz, the default: signoff run signoff/staurolite_tq.toml
+#   1.1 GHz: signoff run signoff/staurolite_tq.toml -D grade=1100 -D clk_period_ps=909 -D design=design_1100.json
 include = "signoff/staurolite_tq.limits.toml"
-design = "design.json"
+name = "staurolite_tq-$grade"
+design = "$design"
 
 # About 55,000 cells and eight SRAMs, so every tool gets four times its usual time
 patience = 4
 
-[files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+[vars]
+grade = "1000"
+clk_period_ps = "1000"
+design = "design.json"
 
+[files]
+synth = "build/$grade/flow/synth.v"
+odb = "build/$grade/flow/final.odb"
+gds = "build/$grade/flow/final.gds"
+
+# constraints/func.sdc takes the grade's clk period from CLK_PERIOD_PS
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD_PS = "$clk_period_ps" }
 
 [[mode]]
 name = "shift"
@@ -91,39 +102,39 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flip-flops after synthesis, and the chains are stitched after placement"
 
-# Hand-off views kept in views/, each compared with the copy that make handoff builds.
+# Hand-off views kept in views/GRADE/, each compared with the copy that make handoff builds.
 # GDS, netlist and SPEF stay out of the repository.
 [[rebuilt]]
-committed = "views/staurolite_tq.lef"
-built = "build/handoff/staurolite_tq.lef"
+committed = "views/$grade/staurolite_tq.lef"
+built = "build/$grade/handoff/staurolite_tq.lef"
 
 [[rebuilt]]
-committed = "views/staurolite_tq_ss.lib"
-built = "build/handoff/staurolite_tq_ss.lib"
+committed = "views/$grade/staurolite_tq_ss.lib"
+built = "build/$grade/handoff/staurolite_tq_ss.lib"
 
 [[rebuilt]]
-committed = "views/staurolite_tq_ss_min.lib"
-built = "build/handoff/staurolite_tq_ss_min.lib"
+committed = "views/$grade/staurolite_tq_ss_min.lib"
+built = "build/$grade/handoff/staurolite_tq_ss_min.lib"
 
 [[rebuilt]]
-committed = "views/staurolite_tq_ff.lib"
-built = "build/handoff/staurolite_tq_ff.lib"
+committed = "views/$grade/staurolite_tq_ff.lib"
+built = "build/$grade/handoff/staurolite_tq_ff.lib"
 
 [[rebuilt]]
-committed = "views/staurolite_tq_ff_min.lib"
-built = "build/handoff/staurolite_tq_ff_min.lib"
+committed = "views/$grade/staurolite_tq_ff_min.lib"
+built = "build/$grade/handoff/staurolite_tq_ff_min.lib"
 
 [[rebuilt]]
-committed = "views/staurolite_tq_func.sdc"
-built = "build/handoff/staurolite_tq_func.sdc"
+committed = "views/$grade/staurolite_tq_func.sdc"
+built = "build/$grade/handoff/staurolite_tq_func.sdc"
 
 [[rebuilt]]
-committed = "views/staurolite_tq_shift.sdc"
-built = "build/handoff/staurolite_tq_shift.sdc"
+committed = "views/$grade/staurolite_tq_shift.sdc"
+built = "build/$grade/handoff/staurolite_tq_shift.sdc"
 
 [[rebuilt]]
-committed = "views/staurolite_tq_scan.txt"
-built = "build/handoff/staurolite_tq_scan.txt"
+committed = "views/$grade/staurolite_tq_scan.txt"
+built = "build/$grade/handoff/staurolite_tq_scan.txt"
 
 [power]
 workload = "test=workload"
