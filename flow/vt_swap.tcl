@@ -58,7 +58,7 @@ proc swap_to_slvt {margin_ps share_limit {passes 3} {scene ""}} {
     set total 0
     for {set pass 1} {$pass <= $passes} {incr pass} {
         set ends [sta::find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-            -slack_max [sta::time_ui_sta $margin_ps] {*}$scene_args]
+            -slack_max $margin_ps {*}$scene_args]
         set swapped 0
         set seen [dict create]
         foreach end $ends {
