@@ -76,7 +76,7 @@ handoff-bad`` shows that each check rejects a bad copy of its view.
 Outline and pins
 ----------------
 
-.. include:: integration/pins.rst
+.. include:: integration/1000/pins.rst
 
 Every pin is 0.24 um deep and 0.024 um wide, centred on a track of its layer. Pins on
 vertical edges use M4 and pins on horizontal edges M5. On the notch's inner edges the pins
@@ -97,7 +97,7 @@ strap. An instance must therefore be placed so that the chip's ``VSS`` straps fa
 the centres below (and ``VDD`` on those half a pitch on), and no chip strap of the other
 net may cross the block.
 
-.. include:: integration/grid.rst
+.. include:: integration/1000/grid.rst
 
 The drop is sign-off's static analysis of the block alone, fed at its M9 pins with ideal
 supplies, at the power of the testbench's sustained workload and the stated SRAM powers.
@@ -114,7 +114,7 @@ midway between the early and the late arrival. The
 scan shift mode uses the same trees with every clock gate held open, so its insertion
 equals that of functional mode.
 
-.. include:: integration/clocks.rst
+.. include:: integration/1000/clocks.rst
 
 Skew covers every register and SRAM clock pin. The SRAMs are tapped off the tree on
 their own and lie furthest from the mean. The registers on port paths stay within 30 ps
@@ -173,7 +173,7 @@ clock-to-output delays from the clock pin, at a load of 4 fF, first timed flat a
 through the models. Flat, the groups ``reg_fields`` and ``resets`` show the slack against
 the 1.0 ns bound.
 
-.. include:: integration/ports.rst
+.. include:: integration/1000/ports.rst
 
 Every budget is met at both corners, flat and through the models. The models need some
 care at the chip. ``write_timing_model`` takes the SDC's derates out while it
@@ -230,7 +230,7 @@ output is the input delayed by its length and inverted once for each flip-flop. 
 clearing stages of the two reset synchronizers have no scan twin and sit inside chains
 behind a scan multiplexer, never at a chain's end.
 
-.. include:: integration/scan.rst
+.. include:: integration/1000/scan.rst
 
 ``make scan-flush`` shifts a pattern through every chain of the final netlist in
 Verilator and checks length and polarity.
@@ -243,7 +243,7 @@ lie on horizontal edges and the M8 and M9 straps would cross the chip grid, so o
 MX, MY and R180 are possible. The table gives, for each, where the origin must fall for
 the signal pins to lie on the kit's tracks and where the first ``VSS`` straps then lie.
 
-.. include:: integration/orientations.rst
+.. include:: integration/1000/orientations.rst
 
 The last column must equal the offset of the chip's own ``VSS`` straps on the 0.048 um
 track grid. It differs by 8 nm between R0 and the mirrored orientations, so one chip grid

@@ -119,4 +119,4 @@ IR_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 integration-figures: $(handoff_views) $(CHECKS)/clock_func.txt $(CHECKS)/clock_shift.txt scripts/integration_figures
 	@test -n "$(RUN)" || (echo 'integration-figures: name the run, as in RUN="run r07 final database"'; false)
-	$(PYTHON) scripts/integration_figures --run "$(RUN)" --handoff $(HANDOFF) --ir-report $(IR_REPORT) --out doc/integration
+	$(PYTHON) scripts/integration_figures --run "$(RUN)" --handoff $(HANDOFF) --ir-report $(IR_REPORT) --out doc/integration/$(GRADE)

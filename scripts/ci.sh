@@ -38,6 +38,11 @@ step floorplan_targets make flow-check-global
 step signoff_early signoff run signoff/staurolite_tq.toml --early build/1000/flow/global_place.odb \
     --out build/ci/signoff_early -j 4
 
+# The 1.1 GHz grade places to its own period
+step flow_global_place_1100 make global-place GRADE=1100
+step signoff_early_1100 signoff run signoff/staurolite_tq.toml -D grade=1100 -D clk_period_ps=909 \
+    -D design=design_1100.json --early build/1100/flow/global_place.odb --out build/ci/signoff_early_1100 -j 4
+
 echo "== signoff_function"
 if wait "$function_job"; then
     passed=$((passed + 1))
