@@ -18,6 +18,9 @@ strap M5 0.12 5.4 0.3
 strap M6 0.288 5.4 0.513
 strap M7 0.544 10.8 1.0
 strap M8 1.6 $chip_grid_pitch 2.0
+# A second M8 pair halfway between the chip-grid pairs halves the M8 run from each
+# M7 strap to its M9 feed, which set the SRAMs' drop. M8 carries no signals.
+strap M8 1.6 $chip_grid_pitch [expr {2.0 + $chip_grid_pitch / 4}]
 strap M9 1.6 $chip_grid_pitch 2.0
 
 add_pdn_connect -grid core -layers {M1 M2}

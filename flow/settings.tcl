@@ -33,7 +33,8 @@ set macro_halo 2.16
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
-# Power grid: M8 and M9 follow the chip grid, and M9 carries the supply pins
+# Power grid: M8 and M9 follow the chip grid, with a second M8 pair at half its pitch,
+# and M9 carries the supply pins
 set chip_grid_pitch 21.6
 
 # Routing: signals stay on M7 and below, M8 and M9 belong to the chip grid
