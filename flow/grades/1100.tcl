@@ -8,5 +8,6 @@ set clk_period_ps 909
 # global route's timing repair, and in the functional ECO rounds: the worst path to each
 # endpoint with setup slack below the margin in ps takes SLVT cells, while SLVT stays
 # under the share (the specification allows 32% of cells).
-set vt_swap_margin_ps 0
+# A 10 ps margin: with 0, trial r10 still read -5.3 ps after repair at global route.
+set vt_swap_margin_ps 10
 set vt_swap_share 0.30
