@@ -65,155 +65,172 @@ if {$corner eq "ss"} {
     close $output
 }
 
-# Timing model of functional mode
+# Timing model of the mode. The shift models get a library name of their own, so that
+# a chip can load both modes.
 if {$mode eq "func"} {
-    read_spef $build_dir/final.spef
-    set ::clock_tree_built 1
-    read_sdc $handoff_sdc
-    set raw_file $handoff_dir/raw_$corner.lib
-    write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $raw_file
-    set source [open $raw_file]
-    set raw [read $source]
-    close $source
+    set library ${design_top}_$corner
+    set described ""
+} else {
+    set library ${design_top}_${mode}_$corner
+    set described " in scan shift mode"
+}
+read_spef $build_dir/final.spef
+set ::clock_tree_built 1
 
-    # write_timing_model takes the SDC's derates out while it characterizes, and gives each
-    # output one table, from the latest paths. The port figures are therefore timed again
-    # here, derated, and written over the tool's own: setup and hold at every input that a
-    # register captures, and the latest and the earliest clock-to-output of every output at
-    # each load of its table, the earliest into a second model for read_liberty -min.
-    # Inputs bounded by set_max_delay keep the tool's arcs.
-    set checks [dict create]
-    foreach port [all_inputs -no_clocks] {
+# With scan_en held at 1, OpenSTA passes no rising edge through the clock gates. The
+# registers behind them would then have no clock, so scan_in and scan_out of their chains
+# would get no arcs, and at_mean_arrival would count the budgets from the free-running
+# registers alone. The shift model is therefore characterized with scan_en free, which
+# also times the functional D paths against the shift budgets and errs on the safe side.
+if {$mode eq "shift"} {
+    source [file dirname [info script]]/strip_nets.tcl
+    set handoff_sdc [free_scan_enable_sdc $handoff_sdc $handoff_dir/${mode}_${corner}_free.sdc]
+    unset_case_analysis [get_ports scan_en]
+}
+read_sdc $handoff_sdc
+set raw_file $handoff_dir/raw_${mode}_$corner.lib
+write_timing_model -library_name $library -cell_name $design_top $raw_file
+set source [open $raw_file]
+set raw [read $source]
+close $source
+
+# write_timing_model takes the SDC's derates out while it characterizes, and gives each
+# output one table, from the latest paths. The port figures are therefore timed again
+# here, derated, and written over the tool's own: setup and hold at every input that a
+# register captures, and the latest and the earliest clock-to-output of every output at
+# each load of its table, the earliest into a second model for read_liberty -min.
+# Inputs bounded by set_max_delay keep the tool's arcs.
+set checks [dict create]
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+        foreach side {max min} {
+            foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+                if {[$end is_unconstrained] || [$end is_path_delay] || ![$end is_check]} {
+                    continue
+                }
+                set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
+                set latency [$end target_clk_delay]
+                set value [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
+                set key [list $name [sta::get_name [$end target_clk]] $side $edge]
+                if {![dict exists $checks $key] || $value > [dict get $checks $key]} {
+                    dict set checks $key $value
+                }
+            }
+        }
+    }
+}
+
+proc table_loads {model pin} {
+    set start [string first "    pin(\"$pin\") \{" $model]
+    if {$start < 0 || ![regexp -start $start {cell_rise\(\w+\) \{\s*index_1\("([^"]*)"\)} $model -> loads]} {
+        return {}
+    }
+    return [split [string map {" " ""} $loads] ","]
+}
+
+# A load set after the parasitics are read is timed wrongly until they are read again,
+# so every load of the tables is set on all outputs at once and the SPEF read after it.
+set output_loads [dict create]
+foreach port [all_outputs] {
+    dict set output_loads [get_full_name $port] [table_loads $raw [get_full_name $port]]
+}
+set arrivals [dict create]
+foreach load [lsort -real -unique [concat {*}[dict values $output_loads]]] {
+    set_load -pin_load $load [all_outputs]
+    read_spef $build_dir/final.spef
+    foreach port [all_outputs] {
         set name [get_full_name $port]
+        if {$load ni [dict get $output_loads $name]} {
+            continue
+        }
         foreach edge {rise fall} {
             foreach side {max min} {
-                foreach end [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
-                    if {[$end is_unconstrained] || [$end is_path_delay] || ![$end is_check]} {
+                set worst ""
+                foreach end [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+                    if {[$end is_unconstrained]} {
                         continue
                     }
-                    set data [expr {[$end data_arrival_time] - [[[$end path] start_path] arrival]}]
-                    set latency [$end target_clk_delay]
-                    set value [expr {$side eq "max" ? $data - $latency + [$end margin] : $latency - $data + [$end margin]}]
-                    set key [list $name [sta::get_name [$end target_clk]] $side $edge]
-                    if {![dict exists $checks $key] || $value > [dict get $checks $key]} {
-                        dict set checks $key $value
+                    set value [sta::time_sta_ui [$end data_arrival_time]]
+                    if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
+                        set worst $value
                     }
+                }
+                if {$worst ne ""} {
+                    dict set arrivals [list $name $side $edge $load] $worst
                 }
             }
         }
     }
-
-    proc table_loads {model pin} {
-        set start [string first "    pin(\"$pin\") \{" $model]
-        if {$start < 0 || ![regexp -start $start {cell_rise\(\w+\) \{\s*index_1\("([^"]*)"\)} $model -> loads]} {
-            return {}
-        }
-        return [split [string map {" " ""} $loads] ","]
-    }
-
-    # A load set after the parasitics are read is timed wrongly until they are read again,
-    # so every load of the tables is set on all outputs at once and the SPEF read after it.
-    set output_loads [dict create]
-    foreach port [all_outputs] {
-        dict set output_loads [get_full_name $port] [table_loads $raw [get_full_name $port]]
-    }
-    set arrivals [dict create]
-    foreach load [lsort -real -unique [concat {*}[dict values $output_loads]]] {
-        set_load -pin_load $load [all_outputs]
-        read_spef $build_dir/final.spef
-        foreach port [all_outputs] {
-            set name [get_full_name $port]
-            if {$load ni [dict get $output_loads $name]} {
-                continue
-            }
-            foreach edge {rise fall} {
-                foreach side {max min} {
-                    set worst ""
-                    foreach end [find_timing_paths -${edge}_to $port -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
-                        if {[$end is_unconstrained]} {
-                            continue
-                        }
-                        set value [sta::time_sta_ui [$end data_arrival_time]]
-                        if {$worst eq "" || ($side eq "max" ? $value > $worst : $value < $worst)} {
-                            set worst $value
-                        }
-                    }
-                    if {$worst ne ""} {
-                        dict set arrivals [list $name $side $edge $load] $worst
-                    }
-                }
-            }
-        }
-    }
-
-    # One pin group of the model text, with the figures above in place of the tool's
-    proc patched_pin {block pin side} {
-        global checks arrivals
-        set result ""
-        set rest $block
-        while {[regexp -indices {\n      timing\(\) \{.*?\n      \}} $rest range]} {
-            lassign $range first last
-            append result [string range $rest 0 [expr {$first - 1}]]
-            set group [string range $rest $first $last]
-            set rest [string range $rest [expr {$last + 1}] end]
-            regexp {related_pin : "(\w+)"} $group -> clock
-            regexp {timing_type : (\w+);} $group -> type
-            if {$type in {setup_rising hold_rising}} {
-                set check_side [expr {$type eq "setup_rising" ? "max" : "min"}]
-                foreach edge {rise fall} {
-                    set key [list $pin $clock $check_side $edge]
-                    if {[dict exists $checks $key]} {
-                        set value [format %.5f [sta::time_sta_ui [dict get $checks $key]]]
-                        regsub "(${edge}_constraint\\(scalar\\) \\\u007b\\s*values\\(\")\[^\"\]*" $group "\\1$value" group
-                    }
-                }
-            } elseif {$type eq "rising_edge"} {
-                foreach edge {rise fall} {
-                    if {[regexp "cell_${edge}\\(\\w+\\) \\\u007b\\s*index_1\\(\"(\[^\"\]*)\"" $group -> loads]} {
-                        set values {}
-                        foreach load [split [string map {" " ""} $loads] ","] {
-                            if {![dict exists $arrivals [list $pin $side $edge $load]]} {
-                                error "handoff: $pin has no $side $edge arrival at $load fF"
-                            }
-                            lappend values [format %.5f [dict get $arrivals [list $pin $side $edge $load]]]
-                        }
-                        set values [join $values ","]
-                        regsub "(cell_${edge}\\(\\w+\\) \\\u007b\\s*index_1\\(\"\[^\"\]*\"\\);\\s*values\\(\")\[^\"\]*" $group "\\1$values" group
-                    }
-                }
-            }
-            append result $group
-        }
-        append result $rest
-        if {[regexp {direction : output;} $result]} {
-            # The tables count from the chip's load alone
-            regsub {capacitance : [0-9.]+;} $result "capacitance : 0.0000;" result
-        }
-        return $result
-    }
-
-    foreach {side suffix read_as} {max "" "the latest arrivals" min _min "the earliest arrivals, to be read with read_liberty -min"} {
-        set model $raw
-        set pins [regexp -all -inline {\n    pin\("([^"]+)"\) \{} $model]
-        foreach {match pin} $pins {
-            set start [string first $match $model]
-            set stop [string first "\n    \}" $model [expr {$start + 1}]]
-            set block [string range $model $start [expr {$stop - 1}]]
-            set model [string replace $model $start [expr {$stop - 1}] [patched_pin $block $pin $side]]
-        }
-        set comment "Timing model of $design_top at [string toupper $corner] with the constraints' derates, $read_as, written by flow/handoff.tcl from the final database"
-        if {![regsub {comment\s*:\s*"";} $model "comment : \"$comment\";" model]} {
-            error "handoff: $raw_file has no comment attribute to fill"
-        }
-        if {$suffix ne ""} {
-            regsub "library \\(${design_top}_$corner\\)" $model "library (${design_top}_$corner$suffix)" model
-        }
-        set output [open $handoff_dir/${design_top}_$corner$suffix.lib w]
-        puts -nonewline $output $model
-        close $output
-    }
-    puts "handoff: [dict size $checks] input checks and [dict size $arrivals] output arrivals timed again for the models"
 }
+
+# One pin group of the model text, with the figures above in place of the tool's
+proc patched_pin {block pin side} {
+    global checks arrivals
+    set result ""
+    set rest $block
+    while {[regexp -indices {\n      timing\(\) \{.*?\n      \}} $rest range]} {
+        lassign $range first last
+        append result [string range $rest 0 [expr {$first - 1}]]
+        set group [string range $rest $first $last]
+        set rest [string range $rest [expr {$last + 1}] end]
+        regexp {related_pin : "(\w+)"} $group -> clock
+        regexp {timing_type : (\w+);} $group -> type
+        if {$type in {setup_rising hold_rising}} {
+            set check_side [expr {$type eq "setup_rising" ? "max" : "min"}]
+            foreach edge {rise fall} {
+                set key [list $pin $clock $check_side $edge]
+                if {[dict exists $checks $key]} {
+                    set value [format %.5f [sta::time_sta_ui [dict get $checks $key]]]
+                    regsub "(${edge}_constraint\\(scalar\\) \\\u007b\\s*values\\(\")\[^\"\]*" $group "\\1$value" group
+                }
+            }
+        } elseif {$type eq "rising_edge"} {
+            foreach edge {rise fall} {
+                if {[regexp "cell_${edge}\\(\\w+\\) \\\u007b\\s*index_1\\(\"(\[^\"\]*)\"" $group -> loads]} {
+                    set values {}
+                    foreach load [split [string map {" " ""} $loads] ","] {
+                        if {![dict exists $arrivals [list $pin $side $edge $load]]} {
+                            error "handoff: $pin has no $side $edge arrival at $load fF"
+                        }
+                        lappend values [format %.5f [dict get $arrivals [list $pin $side $edge $load]]]
+                    }
+                    set values [join $values ","]
+                    regsub "(cell_${edge}\\(\\w+\\) \\\u007b\\s*index_1\\(\"\[^\"\]*\"\\);\\s*values\\(\")\[^\"\]*" $group "\\1$values" group
+                }
+            }
+        }
+        append result $group
+    }
+    append result $rest
+    if {[regexp {direction : output;} $result]} {
+        # The tables count from the chip's load alone
+        regsub {capacitance : [0-9.]+;} $result "capacitance : 0.0000;" result
+    }
+    return $result
+}
+
+foreach {side suffix read_as} {max "" "the latest arrivals" min _min "the earliest arrivals, to be read with read_liberty -min"} {
+    set model $raw
+    set pins [regexp -all -inline {\n    pin\("([^"]+)"\) \{} $model]
+    foreach {match pin} $pins {
+        set start [string first $match $model]
+        set stop [string first "\n    \}" $model [expr {$start + 1}]]
+        set block [string range $model $start [expr {$stop - 1}]]
+        set model [string replace $model $start [expr {$stop - 1}] [patched_pin $block $pin $side]]
+    }
+    set comment "Timing model of $design_top$described at [string toupper $corner] with the constraints' derates, $read_as, written by flow/handoff.tcl from the final database"
+    if {![regsub {comment\s*:\s*"";} $model "comment : \"$comment\";" model]} {
+        error "handoff: $raw_file has no comment attribute to fill"
+    }
+    if {$suffix ne ""} {
+        regsub "library \\($library\\)" $model "library ($library$suffix)" model
+    }
+    set output [open $handoff_dir/$library$suffix.lib w]
+    puts -nonewline $output $model
+    close $output
+}
+puts "handoff: [dict size $checks] input checks and [dict size $arrivals] output arrivals timed again for the models"
 
 # LEF from the slow functional session
 if {$mode eq "func" && $corner eq "ss"} {
