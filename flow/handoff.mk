@@ -26,8 +26,8 @@ scan-flush-bad: $(BUILD)/final.odb scripts/scan_flush
 		echo "scan-flush-bad: the cut chain fails, as it must"; \
 	else echo "scan-flush-bad: the cut chain was not caught (exit $$status)"; false; fi
 
-# Timing models, one corner a session; the slow session also writes the LEF and the
-# functional SDC, and a session of its own the shift SDC
+# Timing models, one mode and one corner a session. The slow functional session also
+# writes the LEF and the functional SDC, and the slow shift session the shift SDC.
 handoff_inputs := $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 
 $(HANDOFF)/staurolite_tq_%.lib: $(handoff_inputs)
@@ -39,8 +39,17 @@ $(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_func.sdc $(HANDOFF)/stauro
 $(HANDOFF)/staurolite_tq_ff_min.lib: $(HANDOFF)/staurolite_tq_ff.lib
 	@test -f $@
 
-$(HANDOFF)/staurolite_tq_shift.sdc: $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl constraints/shift.sdc $(common_scripts)
-	$(call run_logged,handoff_shift,env HANDOFF_CORNER=ss HANDOFF_MODE=shift HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl)
+shift_handoff_inputs := $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl flow/strip_nets.tcl constraints/shift.sdc \
+	$(common_scripts)
+
+$(HANDOFF)/staurolite_tq_shift_%.lib: $(shift_handoff_inputs)
+	$(call run_logged,handoff_shift_$*,env HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl)
+
+$(HANDOFF)/staurolite_tq_shift.sdc $(HANDOFF)/staurolite_tq_shift_ss_min.lib: $(HANDOFF)/staurolite_tq_shift_ss.lib
+	@test -f $@
+
+$(HANDOFF)/staurolite_tq_shift_ff_min.lib: $(HANDOFF)/staurolite_tq_shift_ff.lib
+	@test -f $@
 
 $(HANDOFF)/staurolite_tq.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
@@ -61,14 +70,15 @@ $(HANDOFF)/staurolite_tq_scan.txt: $(BUILD)/final.odb scripts/scan_description
 	$(PYTHON) scripts/scan_description $(BUILD)/final.v --stitch $(BUILD)/scan_chains.txt \
 		--summary $@ --cells $(HANDOFF)/staurolite_tq_scan_cells.txt
 
-handoff_views := $(addprefix $(HANDOFF)/staurolite_tq,.gds .lef .v _ss.lib _ss_min.lib _ff.lib _ff_min.lib .spef \
-	_func.sdc _shift.sdc _scan.txt)
+handoff_views := $(addprefix $(HANDOFF)/staurolite_tq,.gds .lef .v _ss.lib _ss_min.lib _ff.lib _ff_min.lib \
+	_shift_ss.lib _shift_ss_min.lib _shift_ff.lib _shift_ff_min.lib .spef _func.sdc _shift.sdc _scan.txt)
 
 handoff: $(handoff_views)
 
 # Committed copies of the small text views, which sign-off compares with the built ones
 committed_views := staurolite_tq.lef staurolite_tq_ss.lib staurolite_tq_ss_min.lib staurolite_tq_ff.lib \
-	staurolite_tq_ff_min.lib staurolite_tq_func.sdc staurolite_tq_shift.sdc staurolite_tq_scan.txt
+	staurolite_tq_ff_min.lib staurolite_tq_shift_ss.lib staurolite_tq_shift_ss_min.lib staurolite_tq_shift_ff.lib \
+	staurolite_tq_shift_ff_min.lib staurolite_tq_func.sdc staurolite_tq_shift.sdc staurolite_tq_scan.txt
 
 views: $(addprefix $(HANDOFF)/,$(committed_views))
 	@mkdir -p $(VIEWS)

@@ -125,6 +125,22 @@ committed = "views/$grade/staurolite_tq_ff_min.lib"
 built = "build/$grade/handoff/staurolite_tq_ff_min.lib"
 
 [[rebuilt]]
+committed = "views/$grade/staurolite_tq_shift_ss.lib"
+built = "build/$grade/handoff/staurolite_tq_shift_ss.lib"
+
+[[rebuilt]]
+committed = "views/$grade/staurolite_tq_shift_ss_min.lib"
+built = "build/$grade/handoff/staurolite_tq_shift_ss_min.lib"
+
+[[rebuilt]]
+committed = "views/$grade/staurolite_tq_shift_ff.lib"
+built = "build/$grade/handoff/staurolite_tq_shift_ff.lib"
+
+[[rebuilt]]
+committed = "views/$grade/staurolite_tq_shift_ff_min.lib"
+built = "build/$grade/handoff/staurolite_tq_shift_ff_min.lib"
+
+[[rebuilt]]
 committed = "views/$grade/staurolite_tq_func.sdc"
 built = "build/$grade/handoff/staurolite_tq_func.sdc"
 
