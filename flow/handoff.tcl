@@ -217,6 +217,12 @@ foreach {side suffix read_as} {max "" "the latest arrivals" min _min "the earlie
         set start [string first $match $model]
         set stop [string first "\n    \}" $model [expr {$start + 1}]]
         set block [string range $model $start [expr {$stop - 1}]]
+
+        # Shift mode holds scan_en at 1 and frees it only for the clock gates' sake, so the
+        # tool's own arcs for it, not derated and never checked, are left out
+        if {$mode eq "shift" && $pin eq "scan_en"} {
+            regsub -all {\n      timing\(\) \{.*?\n      \}} $block "" block
+        }
         set model [string replace $model $start [expr {$stop - 1}] [patched_pin $block $pin $side]]
     }
     set comment "Timing model of $design_top$described at [string toupper $corner] with the constraints' derates, $read_as, written by flow/handoff.tcl from the final database"
