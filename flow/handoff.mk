@@ -91,18 +91,23 @@ lef-check: $(HANDOFF)/staurolite_tq.lef $(BUILD)/final.odb scripts/lef_check.tcl
 		| grep "^lef check" | tee $(CHECKS)/lef_check.txt; \
 	grep -q "^lef check: PASS" $(CHECKS)/lef_check.txt
 
-liberty-check: $(HANDOFF)/staurolite_tq_ss.lib $(HANDOFF)/staurolite_tq_ss_min.lib $(HANDOFF)/staurolite_tq_ff.lib \
-		$(HANDOFF)/staurolite_tq_ff_min.lib $(HANDOFF)/staurolite_tq_func.sdc \
+# The functional results keep the names liberty_CORNER, which integration-figures reads
+liberty-check: $(addprefix $(HANDOFF)/staurolite_tq_,ss.lib ss_min.lib ff.lib ff_min.lib shift_ss.lib shift_ss_min.lib \
+		shift_ff.lib shift_ff_min.lib func.sdc shift.sdc) \
 		$(BUILD)/final.odb scripts/liberty_check scripts/liberty_check.tcl
 	@mkdir -p $(CHECKS)
 	@failed=0; \
-	for corner in ss ff; do \
-		$(PYTHON) scripts/liberty_check --corner $$corner --lib $(HANDOFF)/staurolite_tq_$$corner.lib \
-			--min-lib $(HANDOFF)/staurolite_tq_$${corner}_min.lib \
-			--netlist $(BUILD)/final.v --spef $(BUILD)/final.spef --sdc $(HANDOFF)/staurolite_tq_func.sdc \
-			--work $(CHECKS)/liberty_$$corner > $(CHECKS)/liberty_$$corner.txt; \
-		status=$$?; cat $(CHECKS)/liberty_$$corner.txt; \
-		[ $$status -eq 0 ] || failed=1; \
+	for mode in func shift; do \
+		for corner in ss ff; do \
+			if [ $$mode = func ]; then model=staurolite_tq_$$corner; result=liberty_$$corner; \
+			else model=staurolite_tq_$${mode}_$$corner; result=liberty_$${mode}_$$corner; fi; \
+			$(PYTHON) scripts/liberty_check --mode $$mode --corner $$corner --lib $(HANDOFF)/$$model.lib \
+				--min-lib $(HANDOFF)/$${model}_min.lib \
+				--netlist $(BUILD)/final.v --spef $(BUILD)/final.spef --sdc $(HANDOFF)/staurolite_tq_$$mode.sdc \
+				--work $(CHECKS)/$$result > $(CHECKS)/$$result.txt; \
+			status=$$?; cat $(CHECKS)/$$result.txt; \
+			[ $$status -eq 0 ] || failed=1; \
+		done; \
 	done; \
 	[ $$failed -eq 0 ]
 
@@ -110,7 +115,8 @@ handoff-check: lef-check liberty-check
 
 # Each check must fail on a bad copy of its view, built here at run time
 handoff-bad: $(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_ss.lib $(HANDOFF)/staurolite_tq_ss_min.lib \
-		$(HANDOFF)/staurolite_tq_func.sdc \
+		$(HANDOFF)/staurolite_tq_func.sdc $(HANDOFF)/staurolite_tq_shift_ss.lib $(HANDOFF)/staurolite_tq_shift_ss_min.lib \
+		$(HANDOFF)/staurolite_tq_shift.sdc \
 		$(BUILD)/final.odb scripts/handoff_bad scripts/lef_check.tcl scripts/liberty_check scripts/liberty_check.tcl \
 		scripts/scan_description
 	@mkdir -p $(CHECKS)
