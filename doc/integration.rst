@@ -50,6 +50,10 @@ SPEF are large build products, which the project keeps out of the repository.
      - yes
      - the same models with the earliest clock-to-output, read with ``read_liberty -min``
        beside the model of their corner
+   * - ``staurolite_tq_shift_ss.lib``, ``staurolite_tq_shift_ff.lib`` and their ``_min``
+       models
+     - yes
+     - scan shift timing models, written in the same way from the shift constraints
    * - ``staurolite_tq.spef``
      - no
      - parasitics of the routed block
@@ -61,6 +65,16 @@ SPEF are large build products, which the project keeps out of the repository.
      - scan chains traced from the final netlist, with the cell order in
        ``staurolite_tq_scan_cells.txt`` beside it
 
+Each mode has its own pair of models at each corner. Functional mode has
+``staurolite_tq_ss.lib`` and ``staurolite_tq_ss_min.lib`` at SS and
+``staurolite_tq_ff.lib`` and ``staurolite_tq_ff_min.lib`` at FF, and scan shift has
+``staurolite_tq_shift_ss.lib``, ``staurolite_tq_shift_ss_min.lib``,
+``staurolite_tq_shift_ff.lib`` and ``staurolite_tq_shift_ff_min.lib``. The chip times
+functional mode with the functional models and scan shift with the shift models and
+``staurolite_tq_shift.sdc``. Every model has a library name of its own, the file name
+without ``.lib``, and the same cell ``staurolite_tq``, so both modes can be loaded in one
+chip session, each mode in a scene of its own.
+
 ASAP7 has a single set of extraction rules, so there is no maximum or minimum RC corner
 to extract. The one SPEF serves the slow and the fast corner alike, as it does in the
 block's own sign-off, and the 5% net derate of the constraints is the only allowance for
@@ -68,10 +82,10 @@ wire variation. The chip must read it for both corners.
 
 ``make handoff-check`` reads the views back. The LEF check compares outline, pins and
 straps with the final database. The Liberty check times every port group through the
-two models of a corner in a top that holds one instance, and flat through the final
-netlist with its SPEF, and requires both to agree within 5 ps and every budget to be
-met. ``make
-handoff-bad`` shows that each check rejects a bad copy of its view.
+two models of a mode and corner in a top that holds one instance, and flat through the
+final netlist with its SPEF, and requires both to agree within 5 ps and every budget to
+be met. It runs for both modes at both corners, and the tables below give the functional
+figures. ``make handoff-bad`` shows that each check rejects a bad copy of its view.
 
 Outline and pins
 ----------------
@@ -197,6 +211,16 @@ The output pins have no capacitance of their own in the models, because each tab
 from the chip's load alone and holds the block's port net inside. The access fields and
 the resets keep the tool's arcs, which stand for the 1.0 ns bound only as a setup time to
 ``clk``, so those pins must keep a bound of their own at the chip.
+
+The shift models are written in the same way with one difference. OpenSTA passes no
+clock edge through a clock gate whose test enable is held at 1, so with ``scan_en`` held
+as in ``staurolite_tq_shift.sdc`` the chains that start or end behind a gate would get no
+arcs, and the budgets would count from the ungated registers alone. The shift models are
+therefore characterized with ``scan_en`` free. They then also carry the functional paths
+into the D inputs of the scan flip-flops, timed against the shift budgets, which can only
+make them more pessimistic. ``scan_en`` itself has no arcs in them, because the chip holds
+it at 1 in shift mode. In shift mode the access fields have ordinary port budgets, and
+only the resets keep their bound.
 
 Resets
 ------
