@@ -590,7 +590,7 @@ Clocks, resets and clock gating
      - Use
    * - ``clk``
      - ``clk``
-     - 1.0 ns
+     - 1.0 ns (grade 1000), 0.909 ns (grade 1100)
      - everything but the register port front end
    * - ``reg_clk``
      - ``reg_clk``
@@ -609,6 +609,16 @@ Clocks, resets and clock gating
    * - ``shift``
      - ``constraints/shift.sdc``
      - both clocks at 5 ns from the tester, ``scan_en`` = 1, ``test_mode`` = 1
+
+The block is built in two speed grades from the same RTL, outline, macro and pin
+placement. Grade 1000 runs ``clk`` at 1.0 GHz and is the default. Grade 1100 runs it at
+1.1 GHz (909 ps), where four instances take 8.59 million regions a second against the
+7.78 million of 8K60 luma, about 10% of room for the entropy coder's backpressure. The
+grade sets only the ``clk`` period. ``reg_clk`` stays at 250 MHz, scan shift at 200 MHz,
+and the port budgets stay in ps, because the neighbours' delays do not shrink with this
+block's clock. The one-period bounds on the crossings and the reset pins follow the
+``clk`` period. ``flow/grades/GRADE.tcl`` holds the period and the knobs of the grade's
+flow steps, and ``make GRADE=1100`` builds the faster grade into its own folder.
 
 Each domain's reset pin goes through a four-stage synchronizer (wrapper ``reset_sync``).
 The first two stages clear at once when the pin falls, so even a pulse shorter than a
@@ -703,7 +713,11 @@ Power grid
 ----------
 
 Rails run on M1 and M2, straps on M5 to M7 over the core, and M8 and M9 straps on the
-chip grid's pitch, with the M9 straps as the block's supply pins. Signals stay on M1 to
+chip grid's pitch, with the M9 straps as the block's supply pins. M8 has a second pair
+of straps halfway between the chip-grid pairs. In run r09 most of the worst VDD drop
+(4.9 of 14.5 mV at the transpose buffer ``u_tp_buf0``) was lost on M8, on the way from
+the M7 strap above the SRAM to the nearest M9 pin, because the VDD straps of M7 lie 4.4
+and 6.4 um from those of M9. The extra pair halves that run and takes no signal track. Signals stay on M1 to
 M7. The IR-drop figure is the block's own, from its M9 pins. The chip grid's drop to
 those pins adds to it, so the 3% is shared between the two levels. Run r07b read 2.08%
 on VDD and 1.79% on VSS for the block, which leaves 0.92% and 1.21% for the chip grid
@@ -721,5 +735,9 @@ down to every SRAM.
 Threshold voltages
 ------------------
 
-Synthesis maps to LVT. Repair may use SLVT, and a script of our own counts the SLVT
+Synthesis maps to LVT. After placement, before the timing repair of the clock-tree and
+global-route stages, and in the functional ECO rounds, ``flow/vt_swap.tcl`` moves the
+cells of the worst path to every endpoint below the grade's setup margin (0 ps at grade
+1000, 10 ps at grade 1100) to their SLVT twins, flip-flops, clock gates and the clock
+network aside. Repair may use SLVT as well. ``scripts/slvt_share.py`` counts the SLVT
 share of cells at every stage and fails above 32%.

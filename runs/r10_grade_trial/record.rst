@@ -1,7 +1,7 @@
 Run r10: first trial of the 1.1 GHz grade
 =========================================
 
-Commit ``3f1e0c5`` and its parent (flow of the speed grades, SLVT swap margin 0 ps),
+Commit ``fad0679`` (flow of the speed grades, SLVT swap margin 0 ps),
 grade 1100, stopped during detailed routing once global routing had been judged.
 
 Paths of the 1.0 database at 909 ps
