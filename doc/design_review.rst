@@ -188,6 +188,42 @@ named by their plusargs (see :doc:`verification`).
        computes it.
      - floorplan log of the placement run at the 2-lane outline
 
+The 1.1 GHz grade was checked against the same plan before its build. It changes no
+RTL, so the findings concern timing, power and the views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 7 29 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R24
+     - At 909 ps the release database misses setup by 59 ps on 198 datapath endpoints
+       (quantizer reconstruction and squares, secondary transform), through 20 LVT
+       cells of drive 1 and 2 and 50 ps of clock skew against the path.
+     - high
+     - SLVT on the worst path to each endpoint below the grade's margin, after placement,
+       before the tree's and the global route's repair and in the functional ECO rounds.
+     - run r10 (the release database closed at 2.4% SLVT), sign-off ``slack`` of grade 1100
+   * - R25
+     - At about 10% more power the block's own VDD drop would rise from 2.08% to about
+       2.3%, and the chip would lose part of the 0.92% it was promised. Most of the drop
+       at the transpose buffer is lost on M8, between the M7 strap above it and the
+       nearest M9 pin.
+     - medium
+     - A second M8 pair halfway between the chip-grid pairs, in both grades.
+     - sign-off ``ir`` of both grades
+   * - R26
+     - The chip times scan shift as well, and only functional-mode models were handed
+       over, so the shift paths at the block's ports could not be timed at the top.
+     - medium
+     - Shift-mode models at SS and FF, with their own Liberty check and a bad copy that
+       must fail.
+     - ``make handoff-check handoff-bad`` of both grades
+
 Known limits
 ------------
 
