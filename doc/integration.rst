@@ -103,13 +103,16 @@ Power grid
 
 The block has one supply pair, ``VDD`` and ``VSS``. Rails run on M1 and M2 and straps on
 M5 to M7. M8 and M9 carry straps of 1.6 um on the chip grid's pitch of 21.6 um, with
-``VDD`` and ``VSS`` half a pitch apart, and nothing else of the block lies on M8 or
-above. The LEF gives every M8 and M9 strap as a pin of its net and no obstruction on
+``VDD`` and ``VSS`` half a pitch apart. M8 also has a second pair a quarter pitch on from
+each chip-grid pair (``VDD`` 5.4 um after a ``VDD`` strap, ``VSS`` 5.4 um after a ``VSS``
+strap), which shortens the path from M7 to the M9 pins. Nothing else of the block lies
+on M8 or above. The LEF gives every M8 and M9 strap as a pin of its net and no obstruction on
 those layers, so the chip's own M8 and M9 straps continue straight over the block when
 they lie on the block's straps. The chip connects there, over the whole length of each
 strap. An instance must therefore be placed so that the chip's ``VSS`` straps fall on
 the centres below (and ``VDD`` on those half a pitch on), and no chip strap of the other
-net may cross the block.
+net may cross the block. The chip's M8 straps on that pitch stay 3.8 um clear of the
+block's extra pairs.
 
 .. include:: integration/1000/grid.rst
 
