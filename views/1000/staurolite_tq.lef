@@ -1864,13 +1864,20 @@ MACRO staurolite_tq
     PORT
       LAYER M8 ;
         RECT 2.888 111.360 91.360 112.960 ;
+        RECT 2.888 116.760 91.360 118.360 ;
         RECT 2.888 132.960 91.360 134.560 ;
+        RECT 2.888 138.360 91.360 139.960 ;
         RECT 2.888 154.560 91.360 156.160 ;
         RECT 2.888 24.960 156.160 26.560 ;
         RECT 2.888 3.360 156.160 4.960 ;
+        RECT 2.888 30.360 156.160 31.960 ;
         RECT 2.888 46.560 156.160 48.160 ;
+        RECT 2.888 51.960 156.160 53.560 ;
         RECT 2.888 68.160 156.160 69.760 ;
+        RECT 2.888 73.560 156.160 75.160 ;
+        RECT 2.888 8.760 156.160 10.360 ;
         RECT 2.888 89.760 156.160 91.360 ;
+        RECT 2.888 95.160 91.360 96.760 ;
       LAYER M9 ;
         RECT 111.360 2.151 112.960 93.500 ;
         RECT 132.960 2.151 134.560 93.500 ;
@@ -1888,12 +1895,19 @@ MACRO staurolite_tq
     PORT
       LAYER M8 ;
         RECT 8.288 100.560 84.432 102.160 ;
+        RECT 8.288 105.960 84.432 107.560 ;
         RECT 8.288 122.160 84.432 123.760 ;
+        RECT 8.288 127.560 84.432 129.160 ;
         RECT 8.288 14.160 149.232 15.760 ;
         RECT 8.288 143.760 84.432 145.360 ;
+        RECT 8.288 149.160 84.432 150.760 ;
+        RECT 8.288 19.560 149.232 21.160 ;
         RECT 8.288 35.760 149.232 37.360 ;
+        RECT 8.288 41.160 149.232 42.760 ;
         RECT 8.288 57.360 149.232 58.960 ;
+        RECT 8.288 62.760 149.232 64.360 ;
         RECT 8.288 78.960 149.232 80.560 ;
+        RECT 8.288 84.360 149.232 85.960 ;
       LAYER M9 ;
         RECT 100.560 2.151 102.160 93.500 ;
         RECT 122.160 2.151 123.760 93.500 ;
