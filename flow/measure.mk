@@ -57,7 +57,7 @@ measure-bad: $(MEASURE_ODB)
 		$(MEASURE_DEF) > $(MEASURE_BAD)/all_slvt.def
 	$(call expect_failure,clock_truncated_spef,env FLOW_BUILD=$(MEASURE_BAD) MEASURE_ODB=$(MEASURE_ODB) \
 		MEASURE_SPEF=$(MEASURE_BAD)/truncated.spef MEASURE_SDC=constraints/func.sdc \
-		MEASURE_REPORT=$(MEASURE_BAD)/clock_func.txt $(measure_openroad) scripts/clock_measure.tcl,can't be read)
+		MEASURE_REPORT=$(MEASURE_BAD)/clock_func.txt $(measure_openroad) scripts/clock_measure.tcl,can't be read\|have no parasitics)
 	$(call expect_failure,hold_other_design_spef,env FLOW_BUILD=$(MEASURE_BAD) MEASURE_ODB=$(MEASURE_ODB) \
 		MEASURE_SPEF=$(MEASURE_BAD)/other_design.spef MEASURE_REPORT=$(MEASURE_BAD)/hold_buffers.txt \
 		$(measure_openroad) scripts/hold_buffers.tcl,does not fit)

@@ -80,20 +80,23 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, the bench at 4 lanes, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` |
+| `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, the bench at 4 lanes, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` of grade 1000, and global placement with `signoff --early` of grade 1100 |
 | `make bench-lanes4` | the testbench's twelve runs on the 4-lane build of the RTL |
-| `make place` | synthesis, floorplan and placement into `build/flow` |
+| `make place` | synthesis, floorplan and placement into `build/GRADE/flow` |
 | `make final gds` | clock tree, global and detailed routing, the three ECO rounds (functional, shift mode, functional again), final database and GDS |
-| `make handoff` | GDS, LEF, netlist, SS and FF Liberty (each with its `_min` model), SPEF, an SDC for each mode and the scan description into `build/handoff`; `make views` copies the committed ones to `views/` |
-| `make handoff-check handoff-bad` | the LEF read back against the final database, the models against flat timing at SS and FF, and each check rejecting a bad copy of its view |
+| `make handoff` | GDS, LEF, netlist, functional and shift-mode Liberty at SS and FF (each with its `_min` model), SPEF, an SDC for each mode and the scan description into `build/GRADE/handoff`; `make views` copies the committed ones to `views/GRADE/` |
+| `make handoff-check handoff-bad` | the LEF read back against the final database, the models of each mode against flat timing at SS and FF, and each check rejecting a bad copy of its view |
 | `make scan-flush scan-flush-bad` | the chain flush on the final netlist, and its failure on a copy with one chain cut |
 | `make measure measure-bad` | clock insertion and skew by mode, corner and clock, hold buffers by path class, L utilization and SLVT share of `final.odb`, `final.spef` and `final.def` in `FLOW_BUILD` (each overridable as `MEASURE_ODB`, `MEASURE_SPEF`, `MEASURE_DEF`) into `reports/measure`, and each of these scripts failing on a bad input made from those files |
 | `make reset-x reset-x-bad` | the four-state reset check in Icarus, and its failure on a copy without one reset |
-| `make signoff` | everything to GDS and the views, the project's own checks and `signoff run` (`SIGNOFF_FLAGS=--record` writes `runs/signoff.csv`; `--release` applies the release bars, in a run of its own) |
+| `make signoff` | everything to GDS and the views, the project's own checks and `signoff run` of the grade's variant (`SIGNOFF_FLAGS=--record` writes its rows of `runs/signoff.csv`; `--release` applies the release bars, in a run of its own) |
 | `make cases` | regenerates `tests/cases` from the reference model |
 
-`build/` is created by the flow. Each stage keeps its database, and a stage runs again
-only when the content of its inputs changes.
+Every flow command takes `GRADE=1000` (1.0 GHz, the default) or `GRADE=1100` (1.1 GHz).
+`build/` is created by the flow, with a folder for each grade. Each stage keeps its
+database, and a stage runs again only when the content of its inputs changes. Sign-off
+of grade 1100 by hand is `signoff run signoff/staurolite_tq.toml -D grade=1100 -D
+clk_period_ps=909 -D design=design_1100.json`.
 
 ## Layout
 
@@ -104,8 +107,8 @@ only when the content of its inputs changes.
 | `tb/` | the top-level testbench and the four-state reset testbench |
 | `model/` | the bit-exact reference model and the case generator |
 | `tests/cases/` | bench cases written by `model/gen_cases.py` |
-| `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | yosys and OpenROAD stage scripts, ECO rounds included |
+| `constraints/` | `func.sdc` (clk period from the grade) and `shift.sdc` |
+| `flow/` | yosys and OpenROAD stage scripts, ECO rounds included; `flow/grades/` holds each grade's period and step settings |
 | `scripts/` | the project's own checks (SLVT share, L utilization, floorplan targets, scan flush, reset check, clock report) and measurements (clock insertion by mode, hold buffers by path class) |
 | `signoff/` | sign-off configuration and locked limits (no pending items at release 1.0) |
 | `runs/` | run table, run records with report excerpts and layout pictures, `signoff.csv` |
