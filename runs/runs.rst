@@ -133,3 +133,25 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router and sign-off ``drc``)
      - 8,168.9 (sign-off)
      - :doc:`r09_release/record`
+   * - r10
+     - ``fad0679``
+     - grade 1100 trial, judged at global route; stopped in detailed route for the grid
+       change
+     - -5.3 (global route)
+     - -9.3
+     - +10.0 (FF, global route)
+     - 0
+     - not routed
+     - not measured
+     - :doc:`r10_grade_trial/record`
+   * - r11
+     - ``2727ff2`` (flow)
+     - both grades rebuilt from synthesis with the second M8 pair; final databases and
+       views; sign-off cut off when the machine stopped
+     - +31.9 (1000), +13.4 (1100), flow
+     - 0
+     - +10.1 (func, FF, flow)
+     - 0
+     - 0 (router)
+     - not measured
+     - :doc:`r11_rebuild/record`
