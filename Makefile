@@ -35,7 +35,7 @@ SIGNOFF_OUT := build/signoff/staurolite_tq-$(GRADE)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: synth floorplan place cts global_route route eco eco2 eco3 final flow-check early global-place flow-check-global model-test cases cases-check bench-lanes4 reset-x reset-x-bad signoff-quick ci signoff FORCE
+.PHONY: synth floorplan place cts global_route route eco eco2 eco3 eco4 final flow-check early global-place flow-check-global model-test cases cases-check bench-lanes4 reset-x reset-x-bad signoff-quick ci signoff FORCE
 
 # Content stamps: a stage runs again when the content of its inputs changes,
 # not when a file is only touched. The stamp keeps its date while the sums match.
@@ -93,7 +93,8 @@ eco_scripts := flow/eco.tcl flow/eco_route.tcl flow/eco_time.tcl flow/strip_nets
 eco_inputs := $(BUILD)/route.odb $(eco_scripts)
 eco2_inputs := $(BUILD)/eco.odb $(eco_scripts)
 eco3_inputs := $(BUILD)/eco2.odb $(eco_scripts)
-final_inputs := $(BUILD)/eco3.odb flow/final.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+eco4_inputs := $(BUILD)/eco3.odb $(eco_scripts)
+final_inputs := $(BUILD)/eco4.odb flow/final.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 
 define openroad_stage
 $(BUILD)/$(1).stamp: $$($(1)_inputs) FORCE
@@ -107,7 +108,7 @@ endef
 
 $(foreach stage,floorplan place cts global_route route final,$(eval $(call openroad_stage,$(stage))))
 
-# ECO rounds: 1 and 3 repair functional mode, 2 shift mode, all in flow/eco.tcl
+# ECO rounds: 1 and 3 repair functional mode, 2 and 4 shift mode, all in flow/eco.tcl
 define eco_round
 $(BUILD)/$(1).stamp: $$($(1)_inputs) FORCE
 	$$(stamp)
@@ -123,6 +124,7 @@ endef
 $(eval $(call eco_round,eco,1))
 $(eval $(call eco_round,eco2,2))
 $(eval $(call eco_round,eco3,3))
+$(eval $(call eco_round,eco4,4))
 
 # Placement results: layout picture and the project's own floorplan checks
 place: $(REPORTS)/place.png flow-check

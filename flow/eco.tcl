@@ -1,9 +1,12 @@
 # Timing ECO on the routed database: extracted parasitics at SS and FF, repair in the
 # round's mode, then incremental global routing and a detailed route of the touched
-# nets only. Rounds 1 and 3 repair functional mode (slew, setup and hold) and round 2
-# shift mode (hold only, since its slew buffers once broke functional setup). After
-# routing, both modes are timed. With nothing to repair, the
-# input database is written on unchanged.
+# nets only. Rounds 1 and 3 repair functional mode (slew, setup and hold) and rounds 2
+# and 4 shift mode (hold only, since its slew buffers once broke functional setup).
+# Round 4 mends what the detailed route of round 2 took back: on a net that round 2
+# stripped, the new route can be shorter than the old one whose delay the repair
+# counted on (grade 1100 in run r12: a port path at +10.0 ps before the route read
+# -7.1 ps at FF after it). After routing, both modes are timed. With nothing to
+# repair, the input database is written on unchanged.
 set flow_dir [file dirname [info script]]
 source $flow_dir/common.tcl
 source $flow_dir/strip_nets.tcl
@@ -13,6 +16,7 @@ switch $eco_round {
     1 { lassign {route eco func} eco_input eco_name eco_mode }
     2 { lassign {eco eco2 shift} eco_input eco_name eco_mode }
     3 { lassign {eco2 eco3 func} eco_input eco_name eco_mode }
+    4 { lassign {eco3 eco4 shift} eco_input eco_name eco_mode }
     default { error "eco: no round $eco_round" }
 }
 
@@ -57,8 +61,13 @@ proc extract_both {odb} {
 extract_both $build_dir/$eco_input.odb
 set ::clock_tree_built 1
 set eco_sdc constraints/$eco_mode.sdc
+# Round 2 repairs the ports with their earliest input arrival 15 ps earlier than the
+# constraints give, for the register that sign-off picks as nearest the clock's mean.
+# Round 4 times the constraints as given, so that it repairs only what the route of
+# round 2 took back below the hold margin and leaves the ports that round 2 closed.
 if {$eco_mode eq "shift"} {
-    set eco_sdc [free_scan_enable_sdc $eco_sdc $build_dir/${eco_name}_shift.sdc 15]
+    set port_hold_margin [expr {$eco_round == 2 ? 15 : 0}]
+    set eco_sdc [free_scan_enable_sdc $eco_sdc $build_dir/${eco_name}_shift.sdc $port_hold_margin]
 }
 read_constraints $eco_sdc
 set_propagated_clock [all_clocks]

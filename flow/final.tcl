@@ -10,7 +10,7 @@ foreach flavour $place_flavours {
         lappend fast_libs $lib
     }
 }
-read_db $build_dir/eco3.odb
+read_db $build_dir/eco4.odb
 define_scene ss -liberty $slow_libs
 define_scene ff -liberty $fast_libs
 source [file dirname [info script]]/timing.tcl

@@ -83,7 +83,7 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 | `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, the bench at 4 lanes, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` of grade 1000, and global placement with `signoff --early` of grade 1100 |
 | `make bench-lanes4` | the testbench's twelve runs on the 4-lane build of the RTL |
 | `make place` | synthesis, floorplan and placement into `build/GRADE/flow` |
-| `make final gds` | clock tree, global and detailed routing, the three ECO rounds (functional, shift mode, functional again), final database and GDS |
+| `make final gds` | clock tree, global and detailed routing, the four ECO rounds (functional, shift mode, functional again, shift mode again), final database and GDS |
 | `make handoff` | GDS, LEF, netlist, functional and shift-mode Liberty at SS and FF (each with its `_min` model), SPEF, an SDC for each mode and the scan description into `build/GRADE/handoff`; `make views` copies the committed ones to `views/GRADE/` |
 | `make handoff-check handoff-bad` | the LEF read back against the final database, the models of each mode against flat timing at SS and FF, and each check rejecting a bad copy of its view |
 | `make scan-flush scan-flush-bad` | the chain flush on the final netlist, and its failure on a copy with one chain cut |
