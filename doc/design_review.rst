@@ -189,7 +189,8 @@ named by their plusargs (see :doc:`verification`).
      - floorplan log of the placement run at the 2-lane outline
 
 The 1.1 GHz grade was checked against the same plan before its build. It changes no
-RTL, so the findings concern timing, power and the views.
+RTL, so the findings concern timing, power and the views. R27 came from the timing of
+its build in run r12.
 
 .. list-table::
    :header-rows: 1
@@ -223,6 +224,17 @@ RTL, so the findings concern timing, power and the views.
      - Shift-mode models at SS and FF, with their own Liberty check and a bad copy that
        must fail.
      - ``make handoff-check handoff-bad`` of both grades
+   * - R27
+     - The detailed route of the shift-mode ECO round can take back a hold repair. On
+       grade 1100 (run r12) a port path from ``reg_wdata[25]`` read +10.0 ps at FF when
+       repaired and -7.1 ps once routed, because its stripped net came back shorter than
+       the route whose delay the repair had counted on. The shift models, written with
+       ``scan_en`` free, would then ask the chip for 7 ps of hold past the budget.
+     - medium
+     - ECO round 4: shift-mode hold again on the routed database, with the constraints as
+       given and only below the 10 ps margin; nothing to repair leaves the database as it
+       is.
+     - ``eco4`` report of both grades in run r12, ``make liberty-check`` (shift, FF)
 
 Known limits
 ------------
