@@ -208,7 +208,8 @@ its build in run r12.
      - high
      - SLVT on the worst path to each endpoint below the grade's margin, after placement,
        before the tree's and the global route's repair and in the functional ECO rounds.
-     - run r10 (the release database closed at 2.4% SLVT), sign-off ``slack`` of grade 1100
+     - run r10 (the release database closed at 2.4% SLVT); run r12, sign-off ``slack`` of
+       grade 1100: setup +13.4 ps at SS with 1.9% SLVT
    * - R25
      - At about 10% more power the block's own VDD drop would rise from 2.08% to about
        2.3%, and the chip would lose part of the 0.92% it was promised. Most of the drop
@@ -216,14 +217,16 @@ its build in run r12.
        nearest M9 pin.
      - medium
      - A second M8 pair halfway between the chip-grid pairs, in both grades.
-     - sign-off ``ir`` of both grades
+     - run r12, sign-off ``ir``: VDD 1.49% and VSS 1.47% at grade 1000, 1.83% and 1.58%
+       at grade 1100 (82.9 mW)
    * - R26
      - The chip times scan shift as well, and only functional-mode models were handed
        over, so the shift paths at the block's ports could not be timed at the top.
      - medium
      - Shift-mode models at SS and FF, with their own Liberty check and a bad copy that
        must fail.
-     - ``make handoff-check handoff-bad`` of both grades
+     - run r12, ``make handoff-check handoff-bad`` of both grades: the four Liberty
+       checks pass, 8 of 8 bad views rejected
    * - R27
      - The detailed route of the shift-mode ECO round can take back a hold repair. On
        grade 1100 (run r12) a port path from ``reg_wdata[25]`` read +10.0 ps at FF when
@@ -234,7 +237,8 @@ its build in run r12.
      - ECO round 4: shift-mode hold again on the routed database, with the constraints as
        given and only below the 10 ps margin; nothing to repair leaves the database as it
        is.
-     - ``eco4`` report of both grades in run r12, ``make liberty-check`` (shift, FF)
+     - run r12: ``eco4`` report (grade 1100: -7.1 ps to +10.1 ps; grade 1000: nothing to
+       repair), ``make liberty-check`` shift at FF of both grades
 
 Known limits
 ------------

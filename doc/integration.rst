@@ -8,18 +8,26 @@ leaves on the notch's inner edges. These notes cover what the chip needs from th
 and what the block expects of the chip. Port behaviour is specified in :doc:`interface`
 and the function in :doc:`plan`.
 
+The block comes in two speed grades of the same RTL, outline, macro and pin placement:
+grade 1000 with ``clk`` at 1.0 GHz and grade 1100 with ``clk`` at 1.1 GHz (909 ps).
+Each grade has its own build, sign-off and views (``views/1000``, ``views/1100``). Port
+budgets, the register clock, scan shift and every other target are the same for both.
+Where the figures differ, the notes give a table for each grade.
+
 The tables below are written by ``scripts/integration_figures`` from the hand-off views
 and the reports of one run, and each names that run. They are committed together with
-the generator under ``doc/integration/``. After a new run, ``make integration-figures
-RUN="run rNN final database"`` writes them again. The present tables come from the
-final database of run r09, the release run of release 1.0 (commit ``b72a8a5``), and
-the static drop from its ``signoff run --release`` (``runs/r09_release``).
+the generator under ``doc/integration/GRADE/``. After a new run, ``make
+integration-figures GRADE=G RUN="run rNN final database"`` writes them again. The present
+tables of both grades come from the final databases of run r12, the release run of
+release 1.1, and the static drop from its ``signoff run`` of each grade
+(``runs/r12_release``).
 
 Views
 -----
 
-``make handoff`` builds every view from the final database into ``build/handoff``. The
-small text views are also committed under ``views/`` (``make views`` copies them there),
+``make handoff GRADE=G`` builds every view of a grade from its final database into
+``build/G/handoff``. The small text views are also committed under ``views/G/`` (``make
+views`` copies them there),
 and sign-off's ``rebuilt`` check compares each committed copy with the one just built,
 so a change in the layout that alters a view cannot pass unnoticed. GDS, netlist and
 SPEF are large build products, which the project keeps out of the repository.
@@ -92,6 +100,9 @@ Outline and pins
 
 .. include:: integration/1000/pins.rst
 
+Both grades have the same pins; the table is that of grade 1000, and grade 1100's
+(``integration/1100/pins.rst``) gives the same positions.
+
 Every pin is 0.24 um deep and 0.024 um wide, centred on a track of its layer. Pins on
 vertical edges use M4 and pins on horizontal edges M5. On the notch's inner edges the pins
 lie inside the block and reach to its edge, starting 1 um from the inner corner, so that
@@ -114,7 +125,13 @@ the centres below (and ``VDD`` on those half a pitch on), and no chip strap of t
 net may cross the block. The chip's M8 straps on that pitch stay 3.8 um clear of the
 block's extra pairs.
 
+Grade 1000 (1.0 GHz):
+
 .. include:: integration/1000/grid.rst
+
+Grade 1100 (1.1 GHz):
+
+.. include:: integration/1100/grid.rst
 
 The drop is sign-off's static analysis of the block alone, fed at its M9 pins with ideal
 supplies, at the power of the testbench's sustained workload and the stated SRAM powers.
@@ -131,7 +148,13 @@ midway between the early and the late arrival. The
 scan shift mode uses the same trees with every clock gate held open, so its insertion
 equals that of functional mode.
 
+Grade 1000 (1.0 GHz):
+
 .. include:: integration/1000/clocks.rst
+
+Grade 1100 (1.1 GHz):
+
+.. include:: integration/1100/clocks.rst
 
 Skew covers every register and SRAM clock pin. The SRAMs are tapped off the tree on
 their own and lie furthest from the mean. The registers on port paths stay within 30 ps
@@ -190,7 +213,13 @@ clock-to-output delays from the clock pin, at a load of 4 fF, first timed flat a
 through the models. Flat, the groups ``reg_fields`` and ``resets`` show the slack against
 the 1.0 ns bound.
 
+Grade 1000 (1.0 GHz):
+
 .. include:: integration/1000/ports.rst
+
+Grade 1100 (1.1 GHz):
+
+.. include:: integration/1100/ports.rst
 
 Every budget is met at both corners, flat and through the models. The models need some
 care at the chip. ``write_timing_model`` takes the SDC's derates out while it
@@ -257,7 +286,13 @@ output is the input delayed by its length and inverted once for each flip-flop. 
 clearing stages of the two reset synchronizers have no scan twin and sit inside chains
 behind a scan multiplexer, never at a chain's end.
 
+Grade 1000 (1.0 GHz):
+
 .. include:: integration/1000/scan.rst
+
+Grade 1100 (1.1 GHz):
+
+.. include:: integration/1100/scan.rst
 
 ``make scan-flush`` shifts a pattern through every chain of the final netlist in
 Verilator and checks length and polarity.
@@ -272,6 +307,8 @@ the signal pins to lie on the kit's tracks and where the first ``VSS`` straps th
 
 .. include:: integration/1000/orientations.rst
 
+The origins are the same for grade 1100 (``integration/1100/orientations.rst``).
+
 The last column must equal the offset of the chip's own ``VSS`` straps on the 0.048 um
 track grid. It differs by 8 nm between R0 and the mirrored orientations, so one chip grid
 can serve instances of one orientation only, unless pins are allowed off their tracks.
@@ -283,11 +320,31 @@ Throughput and latency
 
 An instance takes one region every 512 cycles of ``clk``, leaving out stalled cycles, as
 the testbench's sustained workload measured at two lanes (run r05, and again in the
-bench check of release run r09). At 1.0 GHz it decides
-1.95 million regions a second and four instances 7.81 million. 8K60 video has 7.78 million 16x16 regions of
-luma a second (7680 x 4320 x 60 / 256), which the four instances cover with 0.5% to
-spare, and only while ``lvl_ready`` stays high. The level stream of a region starts 670
-cycles after its last residual sample with ``lvl_ready`` high, as the testbench's
-``latency`` run measured (run r05, and again in run r09), against a limit of 720 cycles. Each refused level
-beat stalls the whole engine for one cycle, so the entropy coder's backpressure adds to
-both figures cycle for cycle.
+bench check of the release runs). 8K60 video has 7.78 million 16x16 regions of luma a
+second (7680 x 4320 x 60 / 256).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Regions a second, one instance
+     - Four instances
+     - Room over 8K60
+     - Latency, last residual to first level
+   * - 1000 (1.0 GHz)
+     - 1.95 million
+     - 7.81 million
+     - 0.5%
+     - 670 cycles, 670 ns
+   * - 1100 (1.1 GHz)
+     - 2.15 million
+     - 8.59 million
+     - 10.5%
+     - 670 cycles, 609 ns
+
+At grade 1000 the four instances cover 8K60 only while ``lvl_ready`` stays high; grade
+1100 leaves about a tenth of the time for the entropy coder's backpressure. The level
+stream of a region starts 670 cycles after its last residual sample with ``lvl_ready``
+high, as the testbench's ``latency`` run measured (run r05, and again in the release
+runs), against a limit of 720 cycles. Each refused level beat stalls the whole engine
+for one cycle, so the backpressure adds to both figures cycle for cycle.

@@ -719,9 +719,11 @@ of straps halfway between the chip-grid pairs. In run r09 most of the worst VDD 
 the M7 strap above the SRAM to the nearest M9 pin, because the VDD straps of M7 lie 4.4
 and 6.4 um from those of M9. The extra pair halves that run and takes no signal track. Signals stay on M1 to
 M7. The IR-drop figure is the block's own, from its M9 pins. The chip grid's drop to
-those pins adds to it, so the 3% is shared between the two levels. Run r07b read 2.08%
-on VDD and 1.79% on VSS for the block, which leaves 0.92% and 1.21% for the chip grid
-(see the integration notes).
+those pins adds to it, so the 3% is shared between the two levels. Before the extra
+pair, run r09 read 2.08% on VDD and 1.79% on VSS for the block at 1.0 GHz. With it, run
+r12 read 1.49% and 1.47% at 1.0 GHz (77.1 mW) and 1.83% and 1.58% at 1.1 GHz (82.9 mW),
+which leaves at least 1.17% on VDD and 1.42% on VSS for the chip grid (see the
+integration notes).
 
 Each SRAM's supply pins are M4 bars, which the grid reaches only where an M5 strap
 crosses them. The core's M5 straps (0.12 um wide, one pair every 5.4 um) give too few

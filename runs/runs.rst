@@ -155,3 +155,15 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router)
      - not measured
      - :doc:`r11_rebuild/record`
+   * - r12
+     - ``49bc3a7`` to ``06e0791`` (flow), release 1.1
+     - both grades from synthesis on a new machine; ECO round 4 added after the first
+       pass; final databases, views, full sign-off of both grades (SIGNOFF PASS) and
+       ``signoff run --release`` of each
+     - +31.9 (1000), +13.4 (1100), sign-off
+     - 0
+     - +10.1 (func and shift, FF, both grades, sign-off)
+     - 0
+     - 0 (router and sign-off ``drc``)
+     - 8,168.3 (1000), 8,211.3 (1100), sign-off
+     - :doc:`r12_release/record`
