@@ -156,7 +156,7 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - not measured
      - :doc:`r11_rebuild/record`
    * - r12
-     - ``49bc3a7`` to ``06e0791`` (flow), release 1.1
+     - ``49bc3a7`` to ``06e0791`` (flow), ``8c7d328`` (release 1.1)
      - both grades from synthesis on a new machine; ECO round 4 added after the first
        pass; final databases, views, full sign-off of both grades (SIGNOFF PASS) and
        ``signoff run --release`` of each

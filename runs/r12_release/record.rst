@@ -34,9 +34,10 @@ Commits
      - the Liberty models of grade 1100 from this run's hand-off (round 4's two
        buffers); LEF, SDCs and scan description unchanged, and every view of grade 1000
        unchanged
-   * - the release commit
+   * - ``8c7d328``
      - the integration tables, the sign-off record ``runs/signoff.csv`` of both grades
-       and the documents; the release commit, on which ``signoff run --release`` ran
+       and the documents; the release commit, tagged ``release-1.1``, on which ``signoff run
+       --release`` ran
 
 How it was run
 --------------
@@ -277,5 +278,29 @@ they must.
 Release
 -------
 
-``signoff run --release`` of each grade runs on the release commit with a clean tree, and
-its result is added to this record in the commit after it.
+Step 7, on ``8c7d328`` with a clean tree, both side by side at 7 jobs each:
+
+.. code-block:: text
+
+   signoff run signoff/staurolite_tq.toml -j 7 --release --out build/signoff_release_1000
+   signoff run signoff/staurolite_tq.toml -D grade=1100 -D clk_period_ps=909 \
+       -D design=design_1100.json -j 7 --release --out build/signoff_release_1100
+
+Both passed every check and every release bar, the comparison with the record included
+(full logs in ``signoff_release_1000.txt`` and ``signoff_release_1100.txt``):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      12 of 12 items passed, 1 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS staurolite_tq-1000: 30 passed; not applicable: frozen, antenna, levels, faults
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      12 of 12 items passed, 1 s
+   PASS  record       22 of 22 items passed, 0 s
+   SIGNOFF PASS staurolite_tq-1100: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Each report says ``"release": true``. No item is open, and ``signoff/pending`` does not
+exist at this commit. The commit after it adds only this section, the README's release
+line and the runs table's commit; no input of the flow or of sign-off changed.

@@ -14,10 +14,12 @@ same RTL, outline, macro and pin placement: grade 1000 runs `clk` at 1.0 GHz and
 |---|---|
 | <img src="runs/r12_release/layout_1000.png" alt="Final block of grade 1000, run r12" width="340"> | <img src="runs/r12_release/layout_1100.png" alt="Final block of grade 1100, run r12" width="340"> |
 
-Release 1.1 is signed off by run r12 (`runs/r12_release/record.rst`). For each grade,
-`make signoff GRADE=G SIGNOFF_FLAGS=--record` built everything from synthesis in an empty
-build folder and said **SIGNOFF PASS**; `signoff run --release` of each grade on the
-release commit is recorded there once it has run. Nothing is open
+Release 1.1 is commit `8c7d328` (tag `release-1.1`), signed off by run r12
+(`runs/r12_release/record.rst`). For each grade, `make signoff GRADE=G
+SIGNOFF_FLAGS=--record` built everything from synthesis in an empty build folder and
+said **SIGNOFF PASS**, and `signoff run --release` of each grade on the release commit
+said **SIGNOFF PASS** (30 passed each, the record's 22 figures among them; not
+applicable: frozen, antenna, levels, faults). Nothing is open
 in sign-off for either grade. Release 1.0 (commit `b72a8a5`, tag `release-1.0`, run r09,
 `runs/r09_release/record.rst`) was the 1.0 GHz block before the second M8 pair of the
 grid and the shift-mode models; it stays as it was released.
@@ -26,8 +28,9 @@ grid and the shift-mode models; it stays as it was released.
 
 The RTL is frozen at commit `351f6c7` and the outline at a 157.68 um box with a 63.18 um
 notch (L core 19,528 um2). Every figure below comes from run r12: both grades built from
-synthesis to GDS and the hand-off views at commit `06e0791`, then signed off with `make
-signoff GRADE=G SIGNOFF_FLAGS=--record` (`runs/r12_release/signoff_run_G.txt`, figures in
+synthesis to GDS and the hand-off views with the flow of commit `0fe201e`, then signed off
+with `make signoff GRADE=G SIGNOFF_FLAGS=--record` at `06e0791` (grade 1100) and
+`1c52133` (grade 1000, whose inputs are the same at both) (`runs/r12_release/signoff_run_G.txt`, figures in
 `runs/signoff.csv` under `staurolite_tq-1000` and `staurolite_tq-1100`). The own
 measurements come from `make measure GRADE=G` on the same final databases. Function,
 coverage and mutants are the same RTL and bench for both grades; sign-off runs them
@@ -85,8 +88,10 @@ again for each.
 
 ## Status
 
-Both grades signed off (run r12). Each `make signoff` said SIGNOFF PASS (28 passed for grade 1000, whose clone had no lock folder beside it, and 29 for grade 1100),
-and the list of pending items is empty. How the release was run, step by step, is in
+Both grades signed off (run r12). Each `make signoff` said SIGNOFF PASS (28 passed for
+grade 1000, whose checkout had no lock folder beside it, and 29 for grade 1100), each
+`signoff run --release` on the release commit said SIGNOFF PASS (30 passed, lock
+included), and the list of pending items is empty. How the release was run, step by step, is in
 `runs/r12_release/record.rst`.
 
 Closed: specification at two lanes with its review (R14 to R27), reference model, RTL
