@@ -304,3 +304,12 @@ Both passed every check and every release bar, the comparison with the record in
 Each report says ``"release": true``. No item is open, and ``signoff/pending`` does not
 exist at this commit. The commit after it adds only this section, the README's release
 line and the runs table's commit; no input of the flow or of sign-off changed.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of ``cfa4a1b`` (the record commit after the release) with
+an empty ``HOME``: 11 passed, 0 failed, in 11 min 50 s. It ran the model self-test, the
+cases-current check, the 4-lane bench (12 of 12), reset-x and its failure case, global
+placement with the floorplan targets and ``signoff --early`` of both grades, and
+``signoff --only lock,design,bench,coverage,mutants``.
