@@ -87,3 +87,10 @@ max = 360
 figure = "bench_lanes"
 min = 4
 max = 4
+
+# Outline fixed at four transform lanes from the frozen RTL: the L core filled to the
+# 54% starting utilization by the first synthesis (180.63 um bounding box, 72.36 um
+# notch, 25,849 um2 L core). die_area_um2 is the bounding box's square.
+[[goal]]
+figure = "die_area_um2"
+max = 32627.2
