@@ -1,8 +1,15 @@
 # GDS, scan flush and hand-off views of the routed block; included by the Makefile
 
-HANDOFF := build/$(GRADE)/handoff
+# The views carry the level's name. The database keeps the RTL's top, staurolite_tq, so
+# another level's views are renamed as they are written. VIEW_NAME and HANDOFF can be set
+# on the command line together, to try the renaming on the block's own database.
+VIEW_NAME := $(LEVEL)
+level_folder := $(if $(filter staurolite_tq,$(LEVEL)),,$(LEVEL)/)
+HANDOFF := build/$(level_folder)$(GRADE)/handoff
 CHECKS := $(HANDOFF)/checks
-VIEWS := views/$(GRADE)
+VIEWS := views/$(level_folder)$(GRADE)
+view := $(HANDOFF)/$(VIEW_NAME)
+rename_view = $(PYTHON) flow/rename_view.py $(1) $(2) $(3) --top staurolite_tq --name $(VIEW_NAME)
 
 .PHONY: gds scan-flush scan-flush-bad handoff handoff-check handoff-bad lef-check liberty-check views integration-figures
 
@@ -29,81 +36,84 @@ scan-flush-bad: $(BUILD)/final.odb scripts/scan_flush
 # Timing models, one mode and one corner a session. The slow functional session also
 # writes the LEF and the functional SDC, and the slow shift session the shift SDC.
 handoff_inputs := $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+handoff_session = env HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) HANDOFF_DIR=$(HANDOFF) HANDOFF_NAME=$(VIEW_NAME) \
+	$(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl
 
-$(HANDOFF)/staurolite_tq_%.lib: $(handoff_inputs)
-	$(call run_logged,handoff_$*,env HANDOFF_CORNER=$* HANDOFF_MODE=func HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl)
+$(view)_%.lib: $(handoff_inputs)
+	$(call run_logged,handoff_$*,$(call handoff_session,$*,func))
 
-$(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_func.sdc $(HANDOFF)/staurolite_tq_ss_min.lib: $(HANDOFF)/staurolite_tq_ss.lib
+$(view).lef $(view)_func.sdc $(view)_ss_min.lib: $(view)_ss.lib
 	@test -f $@
 
-$(HANDOFF)/staurolite_tq_ff_min.lib: $(HANDOFF)/staurolite_tq_ff.lib
+$(view)_ff_min.lib: $(view)_ff.lib
 	@test -f $@
 
 shift_handoff_inputs := $(BUILD)/final.odb flow/handoff.tcl flow/timing.tcl flow/strip_nets.tcl constraints/shift.sdc \
 	$(common_scripts)
 
-$(HANDOFF)/staurolite_tq_shift_%.lib: $(shift_handoff_inputs)
-	$(call run_logged,handoff_shift_$*,env HANDOFF_CORNER=$* HANDOFF_MODE=shift HANDOFF_DIR=$(HANDOFF) $(OPENROAD) -no_init -no_splash -exit flow/handoff.tcl)
+$(view)_shift_%.lib: $(shift_handoff_inputs)
+	$(call run_logged,handoff_shift_$*,$(call handoff_session,$*,shift))
 
-$(HANDOFF)/staurolite_tq_shift.sdc $(HANDOFF)/staurolite_tq_shift_ss_min.lib: $(HANDOFF)/staurolite_tq_shift_ss.lib
+$(view)_shift.sdc $(view)_shift_ss_min.lib: $(view)_shift_ss.lib
 	@test -f $@
 
-$(HANDOFF)/staurolite_tq_shift_ff_min.lib: $(HANDOFF)/staurolite_tq_shift_ff.lib
+$(view)_shift_ff_min.lib: $(view)_shift_ff.lib
 	@test -f $@
 
-$(HANDOFF)/staurolite_tq.gds: $(BUILD)/final.gds
+# Layout, netlist and parasitics under the view's name
+$(view).gds: $(BUILD)/final.gds flow/rename_view.py
 	@mkdir -p $(@D)
-	cp $< $@
+	$(call rename_view,gds,$<,$@)
 
-$(HANDOFF)/staurolite_tq.v: $(BUILD)/final.odb
+$(view).v: $(BUILD)/final.odb flow/rename_view.py
 	@mkdir -p $(@D)
-	cp $(BUILD)/final.v $@
+	$(call rename_view,verilog,$(BUILD)/final.v,$@)
 
 # ASAP7 has one set of extraction rules, so one SPEF serves the slow and the fast corner
-$(HANDOFF)/staurolite_tq.spef: $(BUILD)/final.odb
+$(view).spef: $(BUILD)/final.odb flow/rename_view.py
 	@mkdir -p $(@D)
-	cp $(BUILD)/final.spef $@
+	$(call rename_view,spef,$(BUILD)/final.spef,$@)
 
-# Scan chains traced from the final netlist
-$(HANDOFF)/staurolite_tq_scan.txt: $(BUILD)/final.odb scripts/scan_description
+# Scan chains traced from the hand-off netlist
+$(view)_scan.txt: $(view).v scripts/scan_description
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/scan_description $(BUILD)/final.v --stitch $(BUILD)/scan_chains.txt \
-		--summary $@ --cells $(HANDOFF)/staurolite_tq_scan_cells.txt
+	$(PYTHON) scripts/scan_description $< --top $(VIEW_NAME) --stitch $(BUILD)/scan_chains.txt \
+		--summary $@ --cells $(view)_scan_cells.txt
 
-handoff_views := $(addprefix $(HANDOFF)/staurolite_tq,.gds .lef .v _ss.lib _ss_min.lib _ff.lib _ff_min.lib \
+handoff_views := $(addprefix $(view),.gds .lef .v _ss.lib _ss_min.lib _ff.lib _ff_min.lib \
 	_shift_ss.lib _shift_ss_min.lib _shift_ff.lib _shift_ff_min.lib .spef _func.sdc _shift.sdc _scan.txt)
 
 handoff: $(handoff_views)
 
 # Committed copies of the small text views, which sign-off compares with the built ones
-committed_views := staurolite_tq.lef staurolite_tq_ss.lib staurolite_tq_ss_min.lib staurolite_tq_ff.lib \
-	staurolite_tq_ff_min.lib staurolite_tq_shift_ss.lib staurolite_tq_shift_ss_min.lib staurolite_tq_shift_ff.lib \
-	staurolite_tq_shift_ff_min.lib staurolite_tq_func.sdc staurolite_tq_shift.sdc staurolite_tq_scan.txt
+committed_views := $(addprefix $(VIEW_NAME),.lef _ss.lib _ss_min.lib _ff.lib _ff_min.lib _shift_ss.lib \
+	_shift_ss_min.lib _shift_ff.lib _shift_ff_min.lib _func.sdc _shift.sdc _scan.txt)
 
 views: $(addprefix $(HANDOFF)/,$(committed_views))
 	@mkdir -p $(VIEWS)
 	cp $^ $(VIEWS)/
 
 # The views read back: the LEF against the database, each model against flat timing
-lef-check: $(HANDOFF)/staurolite_tq.lef $(BUILD)/final.odb scripts/lef_check.tcl
+lef-check: $(view).lef $(BUILD)/final.odb scripts/lef_check.tcl
 	@mkdir -p $(CHECKS)
-	env LEF_CHECK_FILE=$< FLOW_BUILD=$(BUILD) $(OPENROAD) -no_init -no_splash -exit scripts/lef_check.tcl \
+	env LEF_CHECK_FILE=$< LEF_CHECK_MACRO=$(VIEW_NAME) FLOW_BUILD=$(BUILD) \
+		$(OPENROAD) -no_init -no_splash -exit scripts/lef_check.tcl \
 		| grep "^lef check" | tee $(CHECKS)/lef_check.txt; \
 	grep -q "^lef check: PASS" $(CHECKS)/lef_check.txt
 
 # The functional results keep the names liberty_CORNER, which integration-figures reads
-liberty-check: $(addprefix $(HANDOFF)/staurolite_tq_,ss.lib ss_min.lib ff.lib ff_min.lib shift_ss.lib shift_ss_min.lib \
-		shift_ff.lib shift_ff_min.lib func.sdc shift.sdc) \
-		$(BUILD)/final.odb scripts/liberty_check scripts/liberty_check.tcl
+liberty-check: $(addprefix $(view)_,ss.lib ss_min.lib ff.lib ff_min.lib shift_ss.lib shift_ss_min.lib \
+		shift_ff.lib shift_ff_min.lib func.sdc shift.sdc) $(view).v $(view).spef \
+		scripts/liberty_check scripts/liberty_check.tcl
 	@mkdir -p $(CHECKS)
 	@failed=0; \
 	for mode in func shift; do \
 		for corner in ss ff; do \
-			if [ $$mode = func ]; then model=staurolite_tq_$$corner; result=liberty_$$corner; \
-			else model=staurolite_tq_$${mode}_$$corner; result=liberty_$${mode}_$$corner; fi; \
+			if [ $$mode = func ]; then model=$(VIEW_NAME)_$$corner; result=liberty_$$corner; \
+			else model=$(VIEW_NAME)_$${mode}_$$corner; result=liberty_$${mode}_$$corner; fi; \
 			$(PYTHON) scripts/liberty_check --mode $$mode --corner $$corner --lib $(HANDOFF)/$$model.lib \
-				--min-lib $(HANDOFF)/$${model}_min.lib \
-				--netlist $(BUILD)/final.v --spef $(BUILD)/final.spef --sdc $(HANDOFF)/staurolite_tq_$$mode.sdc \
+				--min-lib $(HANDOFF)/$${model}_min.lib --top $(VIEW_NAME) \
+				--netlist $(view).v --spef $(view).spef --sdc $(view)_$$mode.sdc \
 				--work $(CHECKS)/$$result > $(CHECKS)/$$result.txt; \
 			status=$$?; cat $(CHECKS)/$$result.txt; \
 			[ $$status -eq 0 ] || failed=1; \
@@ -114,13 +124,11 @@ liberty-check: $(addprefix $(HANDOFF)/staurolite_tq_,ss.lib ss_min.lib ff.lib ff
 handoff-check: lef-check liberty-check
 
 # Each check must fail on a bad copy of its view, built here at run time
-handoff-bad: $(HANDOFF)/staurolite_tq.lef $(HANDOFF)/staurolite_tq_ss.lib $(HANDOFF)/staurolite_tq_ss_min.lib \
-		$(HANDOFF)/staurolite_tq_func.sdc $(HANDOFF)/staurolite_tq_shift_ss.lib $(HANDOFF)/staurolite_tq_shift_ss_min.lib \
-		$(HANDOFF)/staurolite_tq_shift.sdc \
-		$(BUILD)/final.odb scripts/handoff_bad scripts/lef_check.tcl scripts/liberty_check scripts/liberty_check.tcl \
-		scripts/scan_description
+handoff-bad: $(addprefix $(view),.lef .v .spef _ss.lib _ss_min.lib _func.sdc _shift_ss.lib _shift_ss_min.lib \
+		_shift.sdc) $(BUILD)/final.odb scripts/handoff_bad scripts/lef_check.tcl scripts/liberty_check \
+		scripts/liberty_check.tcl scripts/scan_description
 	@mkdir -p $(CHECKS)
-	$(PYTHON) scripts/handoff_bad --handoff $(HANDOFF) --build $(BUILD) --work $(CHECKS)/bad \
+	$(PYTHON) scripts/handoff_bad --handoff $(HANDOFF) --name $(VIEW_NAME) --build $(BUILD) --work $(CHECKS)/bad \
 		| tee $(CHECKS)/handoff_bad.txt
 
 # Clock insertion and skew of each mode, for the integration notes
@@ -135,4 +143,5 @@ IR_REPORT ?= $(SIGNOFF_OUT)/report.json
 
 integration-figures: $(handoff_views) $(CHECKS)/clock_func.txt $(CHECKS)/clock_shift.txt scripts/integration_figures
 	@test -n "$(RUN)" || (echo 'integration-figures: name the run, as in RUN="run r07 final database"'; false)
-	$(PYTHON) scripts/integration_figures --run "$(RUN)" --handoff $(HANDOFF) --ir-report $(IR_REPORT) --out doc/integration/$(GRADE)
+	$(PYTHON) scripts/integration_figures --run "$(RUN)" --handoff $(HANDOFF) --name $(VIEW_NAME) \
+		--ir-report $(IR_REPORT) --out doc/integration/$(level_folder)$(GRADE)

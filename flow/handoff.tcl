@@ -5,6 +5,7 @@ set build_dir $::env(FLOW_BUILD)
 set handoff_dir $::env(HANDOFF_DIR)
 set corner $::env(HANDOFF_CORNER)
 set mode $::env(HANDOFF_MODE)
+set view_name $::env(HANDOFF_NAME)
 file mkdir $handoff_dir
 set_thread_count $stage_threads
 
@@ -41,7 +42,7 @@ close $copy
 # name the clock ports only and no register inside the block.
 read_sdc $handoff_sdc
 if {$corner eq "ss"} {
-    set sdc_file $handoff_dir/${design_top}_$mode.sdc
+    set sdc_file $handoff_dir/${view_name}_$mode.sdc
     write_sdc -no_timestamp $sdc_file
 
     # write_sdc gives the per-cell derates in a different order from run to run, so they
@@ -49,6 +50,11 @@ if {$corner eq "ss"} {
     set source [open $sdc_file]
     set lines [split [read -nonewline $source] "\n"]
     close $source
+    set design_line [lsearch -exact $lines "current_design $design_top"]
+    if {$design_line < 0} {
+        error "handoff: $sdc_file has no current_design $design_top to name $view_name"
+    }
+    lset lines $design_line "current_design $view_name"
     set sorted {}
     set run {}
     foreach line [concat $lines [list ""]] {
@@ -68,10 +74,10 @@ if {$corner eq "ss"} {
 # Timing model of the mode. The shift models get a library name of their own, so that
 # a chip can load both modes.
 if {$mode eq "func"} {
-    set library ${design_top}_$corner
+    set library ${view_name}_$corner
     set described ""
 } else {
-    set library ${design_top}_${mode}_$corner
+    set library ${view_name}_${mode}_$corner
     set described " in scan shift mode"
 }
 read_spef $build_dir/final.spef
@@ -89,7 +95,7 @@ if {$mode eq "shift"} {
 }
 read_sdc $handoff_sdc
 set raw_file $handoff_dir/raw_${mode}_$corner.lib
-write_timing_model -library_name $library -cell_name $design_top $raw_file
+write_timing_model -library_name $library -cell_name $view_name $raw_file
 set source [open $raw_file]
 set raw [read $source]
 close $source
@@ -225,7 +231,7 @@ foreach {side suffix read_as} {max "" "the latest arrivals" min _min "the earlie
         }
         set model [string replace $model $start [expr {$stop - 1}] [patched_pin $block $pin $side]]
     }
-    set comment "Timing model of $design_top$described at [string toupper $corner] with the constraints' derates, $read_as, written by flow/handoff.tcl from the final database"
+    set comment "Timing model of $view_name$described at [string toupper $corner] with the constraints' derates, $read_as, written by flow/handoff.tcl from the final database"
     if {![regsub {comment\s*:\s*"";} $model "comment : \"$comment\";" model]} {
         error "handoff: $raw_file has no comment attribute to fill"
     }
@@ -242,7 +248,7 @@ puts "handoff: [dict size $checks] input checks and [dict size $arrivals] output
 if {$mode eq "func" && $corner eq "ss"} {
     # The abstract covers the whole box. The kit's technology LEF has no OVERLAP
     # layer, so the L is carried by the obstructions, which leave the notch free.
-    set lef_file $handoff_dir/$design_top.lef
+    set lef_file $handoff_dir/$view_name.lef
     write_abstract_lef -bloat_occupied_layers $lef_file
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -296,10 +302,16 @@ if {$mode eq "func" && $corner eq "ss"} {
     set cut 0
     set pin ""
     set output [open $lef_file w]
-    puts $output "# Abstract of $design_top, written by flow/handoff.tcl from the final database"
+    puts $output "# Abstract of $view_name, written by flow/handoff.tcl from the final database"
     set in_obstruction 0
     set skipping 0
+    set named 0
     foreach line $lines {
+        # Macro under the view's name
+        if {[regsub "^(MACRO|END|  FOREIGN) ${design_top}( 0 0 ;)?\$" $line "\\1 ${view_name}\\2" line]} {
+            incr named
+        }
+
         if {[regexp {^\s*PIN\s+(\S+)} $line -> name]} {
             set pin $name
         } elseif {[regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $pin} {
@@ -341,6 +353,9 @@ if {$mode eq "func" && $corner eq "ss"} {
     close $output
     if {$cut == 0} {
         error "handoff: $lef_file has no obstruction over the whole box to cut to the L"
+    }
+    if {$named != 3} {
+        error "handoff: $named of the MACRO, FOREIGN and END lines of $design_top in $lef_file were named $view_name"
     }
     puts "handoff: $cut obstructions cut to the L, notch from ($notch_x, $notch_y), supply pins on $grid_layers"
 }

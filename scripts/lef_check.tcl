@@ -1,11 +1,12 @@
 # The hand-off LEF read back against the final database: outline, pins and supply straps
-#   LEF_CHECK_FILE=build/1000/handoff/staurolite_tq.lef FLOW_BUILD=build/1000/flow \
+#   LEF_CHECK_FILE=build/1000/handoff/staurolite_tq.lef LEF_CHECK_MACRO=staurolite_tq FLOW_BUILD=build/1000/flow \
 #   openroad -no_init -no_splash -exit scripts/lef_check.tcl
 
 source [file dirname [info script]]/../flow/settings.tcl
 set_thread_count $stage_threads
 
 set lef_file $::env(LEF_CHECK_FILE)
+set macro_name $::env(LEF_CHECK_MACRO)
 set build_dir $::env(FLOW_BUILD)
 set signal_layers {M1 M2 M3 M4 M5 M6 M7}
 set grid_layers {M8 M9}
@@ -30,13 +31,13 @@ set dbu [$block getDbUnitsPerMicron]
 read_lef -library $lef_file
 set master ""
 foreach lib [$db getLibs] {
-    set found [$lib findMaster $design_top]
+    set found [$lib findMaster $macro_name]
     if {$found ne "NULL"} {
         set master $found
     }
 }
 if {$master eq ""} {
-    puts "lef check: FAIL, $lef_file has no macro $design_top"
+    puts "lef check: FAIL, $lef_file has no macro $macro_name"
     exit 1
 }
 

@@ -6,6 +6,7 @@ source [file dirname [info script]]/../flow/settings.tcl
 sta::set_thread_count 4
 
 set view $::env(CHECK_VIEW)
+set top $::env(CHECK_TOP)
 set corner $::env(CHECK_CORNER)
 set work $::env(CHECK_WORK)
 set figures [open $work/$view.txt w]
@@ -27,11 +28,11 @@ foreach lib $macro_libs {
 }
 if {$view eq "flat"} {
     read_verilog $::env(CHECK_NETLIST)
-    link_design $design_top
+    link_design $top
     read_spef $::env(CHECK_SPEF)
 } else {
     read_verilog $work/wrapper.v
-    link_design ${design_top}_wrapper
+    link_design ${top}_wrapper
 }
 
 # Clocks, exceptions, loads and derates of the hand-off SDC, and the tree propagated

@@ -129,6 +129,30 @@ foreach group {res row col sec quant est cmp out} {
     }
 }
 
+# Each SRAM: setup at SS and hold at FF and SS into its input pins and out of its clock
+# pin, to see what its clock's offset from the registers costs
+lappend lines "" [format "%-44s %8s %7s  %s" "SRAM paths (setup SS; hold FF, SS)" slack skew "start -> end"]
+foreach macro [cells "*.u_macro"] {
+    set name [get_full_name $macro]
+    set clocks [get_pins -quiet [list $name/clk $name/rclk $name/wclk]]
+    if {[llength $clocks] == 0} {
+        error "path readout: $name has no clock pin"
+    }
+    set clock_names [lmap pin $clocks {get_full_name $pin}]
+    set inputs {}
+    foreach pin [get_pins -of_objects $macro] {
+        if {[get_property $pin direction] eq "input" && [get_full_name $pin] ni $clock_names} {
+            lappend inputs $pin
+        }
+    }
+    set short [string map {.u_macro ""} $name]
+    readout "into $short, setup SS" "" $inputs
+    readout "into $short, hold FF" "" $inputs min ff
+    readout "into $short, hold SS" "" $inputs min ss
+    readout "out of $short, setup SS" $clocks ""
+    readout "out of $short, hold FF" $clocks "" min ff
+}
+
 set report [open $::env(READOUT_REPORT) w]
 puts $report [join $lines "\n"]
 close $report
