@@ -178,3 +178,13 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - not routed
      - 11,633.0 after global route
      - :doc:`r13_tq4_place/record`
+   * - r14
+     - ``d9a4cab`` flow, working checkout
+     - sign-off, first pass (SIGNOFF FAIL: clock slew, rebuilt, record)
+     - +20.6
+     - 0
+     - +10.0 (FF, both modes)
+     - 0
+     - 0 (router and drc)
+     - 11,674
+     - :doc:`r14_tq4_first/record`

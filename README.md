@@ -103,10 +103,12 @@ DRT-1231, the final databases and GDS, the RTL proof, the hand-off views of both
 with their checks (shift-mode models included), and the integration notes for both
 grades (from run r12).
 
-Open for the four-lane derivative: detailed routing, the ECO rounds, sign-off, its views
-and the release (release 1.2). Closed for it: synthesis, the frozen outline, floorplan,
-lane guidance, placement, clock tree and global route at its targets, its function
-checks, and its review rows R28 to R32 (run r13).
+Open for the four-lane derivative: sign-off (run r14, a first full pass from run r13's
+global route, says SIGNOFF FAIL on the `reg_clk` slew at two synchronizer pins, the
+views not yet committed at the time, and no record row), the view checks on its views,
+a clean-checkout run and release 1.2. Closed for it at run r13: synthesis, the frozen
+outline, floorplan, lane guidance, placement, clock tree and global route at its
+targets, its function checks, and its review rows R28 to R32.
 
 Open for the block, none of them a sign-off item: the cell count is 14% over the plan's estimate of
 48,000 (the limit is 96,000); the RTL proof leaves 27 compare points of the quantizer's
@@ -141,6 +143,16 @@ clean clone of `d9a4cab` (`runs/r13_tq4_place/record.rst`), with the function ch
 | Function | bench, coverage, mutants | PASS; lines 99.5%, branches 98.3%, mutants 28 of 30 and 19 of 20 |
 
 <img src="runs/r13_tq4_place/layout_place.png" alt="Placed derivative, run r13" width="340">
+
+Run r14 (`runs/r14_tq4_first/record.rst`) routed run r13's database in the working
+checkout with the flow of `d9a4cab`, ran the four ECO rounds and one sign-off run
+without `--record`: setup +20.6 ps at SS, hold +10.0 ps at FF in both modes, drop 1.58%
+on VDD and 1.39% on VSS at 86.1 mW, drc and lvs pass, SLVT 0.8%. SIGNOFF FAIL on clock
+slew (110.99 ps at TT against 60 on `u_reg_if.u_req_sync.first_stage` and one more
+`reg_clk` pin), `rebuilt` and `record`. The views in `views/staurolite_tq4/1000` come
+from run r14 and are named `staurolite_tq4`. Their own checks were not run on them.
+
+<img src="runs/r14_tq4_first/layout_final.png" alt="Routed derivative, run r14" width="340">
 
 ## Integration
 
