@@ -44,8 +44,10 @@ BUILD := build/$(LEVEL)/$(GRADE)/flow
 # Floorplan and placement scripts of its own: outline, macros and lane seeds, and a
 # global placement that starts from the seeds
 floorplan_script := flow/$(LEVEL)/floorplan.tcl
-floorplan_scripts := $(filter-out flow/$(LEVEL)/place.tcl,$(wildcard flow/$(LEVEL)/*.tcl)) flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+floorplan_scripts := $(filter-out flow/$(LEVEL)/place.tcl flow/$(LEVEL)/cts.tcl,$(wildcard flow/$(LEVEL)/*.tcl)) flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 place_script := flow/$(LEVEL)/place.tcl
+# The block's tree step, with repeaters to register clock pins far from their driver
+cts_script := flow/$(LEVEL)/cts.tcl
 endif
 REPORTS := $(BUILD)/reports
 LOGS := $(BUILD)/logs
@@ -59,7 +61,7 @@ SIGNOFF_OUT := build/signoff/$(LEVEL)-$(GRADE)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: synth floorplan place cts global_route route eco eco2 eco3 eco4 final flow-check early global-place flow-check-global path-readout drop-estimate unit-map model-test cases cases-check reset-x reset-x-bad signoff-quick ci signoff FORCE
+.PHONY: synth floorplan place cts global_route route eco eco2 eco3 eco4 final flow-check early global-place flow-check-global path-readout path-readout-final drop-estimate unit-map model-test cases cases-check reset-x reset-x-bad signoff-quick ci signoff FORCE
 
 # Content stamps: a stage runs again when the content of its inputs changes,
 # not when a file is only touched. The stamp keeps its date while the sums match.
@@ -109,7 +111,7 @@ common_scripts := flow/common.tcl flow/settings.tcl flow/platform.tcl flow/vt_sw
 
 floorplan_inputs := $(BUILD)/synth.v $(floorplan_scripts) $(common_scripts)
 place_inputs := $(BUILD)/floorplan.odb $(place_script) flow/timing.tcl constraints/func.sdc $(common_scripts)
-cts_inputs := $(BUILD)/place.odb flow/cts.tcl flow/scan_stitch.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+cts_inputs := $(BUILD)/place.odb $(cts_script) flow/cts.tcl flow/scan_stitch.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 global_route_inputs := $(BUILD)/cts.odb flow/global_route.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
 route_inputs := $(BUILD)/global_route.odb flow/route.tcl flow/timing.tcl $(common_scripts)
 eco_scripts := flow/eco.tcl flow/eco_route.tcl flow/eco_time.tcl flow/strip_nets.tcl flow/extract.tcl flow/timing.tcl constraints/func.sdc constraints/shift.sdc $(common_scripts)
@@ -183,6 +185,12 @@ path-readout: $(BUILD)/global_route.odb
 	$(call run_logged,path_readout,env READOUT_DB=$(BUILD)/global_route.odb READOUT_REPORT=$(REPORTS)/path_readout.txt \
 		$(OPENROAD) -no_init -no_splash -exit scripts/path_readout.tcl)
 	@cat $(REPORTS)/path_readout.txt
+
+# The same paths on the final database with its extracted SPEF
+path-readout-final: $(BUILD)/final.odb
+	$(call run_logged,path_readout_final,env READOUT_DB=$(BUILD)/final.odb READOUT_SPEF=$(BUILD)/final.spef \
+		READOUT_REPORT=$(REPORTS)/path_readout_final.txt $(OPENROAD) -no_init -no_splash -exit scripts/path_readout.tcl)
+	@cat $(REPORTS)/path_readout_final.txt
 
 drop-estimate: $(BUILD)/global_route.odb
 	$(call run_logged,drop_estimate,env DROP_DB=$(BUILD)/global_route.odb DROP_POWER_MW=$(DROP_POWER_MW) \
