@@ -243,7 +243,8 @@ its build in run r12.
 The four-lane derivative was checked against the plan and the budgets before its first
 layout. It changes no RTL either, and its findings concern the margins at global route,
 the shared inputs of the released block, the drop share and CI. Each is covered by run
-r13, or by sign-off at the derivative's closure for release 1.2 where the table says so.
+r13, or by sign-off at the derivative's closure for release 1.2 where the table says so. R33 came
+from the first sign-off of the derivative (run r14), and R34 from the clock tree of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -263,7 +264,8 @@ r13, or by sign-off at the derivative's closure for release 1.2 where the table 
      - The derivative is judged at global route with setup at 0 ps or better after
        repair and no overflow. The lanes are seeded in boxes along the data flow.
      - run r13: setup +1.1 ps after repair at SS (from -44.0 ps before it), hold +10.0 ps
-       at FF, no overflow; ``make path-readout LEVEL=staurolite_tq4``
+       at FF, no overflow; ``make path-readout LEVEL=staurolite_tq4``. Run r15, sign-off
+       ``slack``: setup +23.8 ps at SS with 1.0% SLVT, no change to synthesis or RTL
    * - R29
      - Each stall register also drives its unit's clock-gate enable, which is checked
        against the gate's early clock, and the gated branches get deeper at four lanes.
@@ -275,7 +277,10 @@ r13, or by sign-off at the derivative's closure for release 1.2 where the table 
        times the gates' enables at closure.
      - run r13 at global route: ``lvl_ready`` into the stall registers +121.6 to +180.2 ps,
        stall registers into their clock-gate enables +491.6 to +681.8 ps, into SRAM
-       enables +432.1 ps or more (``reports/path_readout.txt``)
+       enables +432.1 ps or more (``reports/path_readout.txt``). Run r15 on the final
+       database with its SPEF (``make path-readout-final``): +146.8 to +191.0 ps,
+       +509.0 to +686.5 ps and +473.9 ps or more; sign-off ``slack`` passes with the gates'
+       enables timed
    * - R30
      - An RTL or shared-script change made for the derivative would rebuild the released
        block and invalidate its views and record.
@@ -285,7 +290,9 @@ r13, or by sign-off at the derivative's closure for release 1.2 where the table 
        Pins and grid are sourced from the block's scripts unchanged.
      - ``make floorplan`` of both grades after the change reran nothing (content stamps
        unchanged); ``scripts/floorplan_check.py`` gives the block's result unchanged on
-       its placed database of run r12
+       its placed database of run r12. Run r15 rebuilt both grades from synthesis with
+       the shared scripts of release 1.2, and sign-off's ``rebuilt`` found all 12 views of
+       each grade equal to those of release 1.1
    * - R31
      - The locked 3% of static drop would let the derivative take the chip grid's share.
        It draws more than the block (87.0 mW at four lanes in run r04).
@@ -293,7 +300,8 @@ r13, or by sign-off at the derivative's closure for release 1.2 where the table 
      - The derivative's own drop is held to release 1.0's 2.08% on VDD and 1.79% on VSS.
        The grid is the block's, with the chip grid's pitch and the second M8 pair.
      - run r13: estimate at global route at 87.0 mW, 1.73% on VDD and 1.51% on VSS
-       (``make drop-estimate LEVEL=staurolite_tq4``); sign-off's figure follows at closure
+       (``make drop-estimate LEVEL=staurolite_tq4``). Run r15, sign-off ``ir``: 1.58% on
+       VDD and 1.39% on VSS at 86.1 mW
    * - R32
      - No landing would check the derivative's configuration, lock and four-lane bench.
      - medium
@@ -301,6 +309,29 @@ r13, or by sign-off at the derivative's closure for release 1.2 where the table 
        the derivative's synthesis, global placement, floorplan targets and ``--early``,
        beside the block's flows.
      - ``make ci`` on a clean clone (``runs/r13_tq4_place/record.rst``)
+   * - R33
+     - The tree builder hangs a flip-flop that joins no cluster on the branch net above
+       the leaves. On the derivative's larger box that put the register-port synchronizer
+       ``u_reg_if.u_req_sync.first_stage`` 98.8 um from its buffer, and sign-off read
+       111 ps of clock slew there at TT (limit 60) in run r14. ``u_rd_est.tbl_done``
+       hung 63.7 um out in the same way.
+     - high
+     - The derivative's tree step (``flow/staurolite_tq4/cts.tcl``) gives every register
+       clock pin more than 50 um from its driver a chain of repeaters with at most 40 um
+       of wire each, right after the tree is built and before the SRAM feeds, the
+       branch balancing and the repair. The block's tree step is unchanged.
+     - run r15, sign-off ``clocks``: 34.3 ps worst clock-pin slew at TT, 0 of 9,468 pins
+       over
+   * - R34
+     - The SRAM clock pins of the derivative arrive 54 to 75 ps ahead of the register
+       mean at SS (run r13), against 20 to 33 ps on the block. An early SRAM clock could
+       cost setup into the SRAMs or hold out of them.
+     - medium
+     - None needed. The tree is left as it is, since the paths have the margin.
+     - run r15 on the final database: SRAM clocks 40.1 to 68.3 ps ahead at SS and 22.5 to
+       37.8 ps at FF (``make measure``); setup into the SRAMs +240.2 ps or more at SS,
+       hold out of them +126.5 ps or more at FF, while hold into them (their 50 ps hold
+       time) binds at +10.4 ps at FF (``make path-readout-final``)
 
 Known limits
 ------------

@@ -352,55 +352,153 @@ for one cycle, so the backpressure adds to both figures cycle for cycle.
 Four-lane derivative
 --------------------
 
-``staurolite_tq4`` is a second layout behind the same pins: the same RTL built with four
-transform lanes, at 1.0 GHz only. It takes one region every 256 cycles, so two instances
-do the work of four of the block. Its views are not built yet. They follow with its
-closure in release 1.2, and will carry the level's name (LEF macro, Liberty cell, GDS top
-cell and netlist module ``staurolite_tq4``), so that a chip library cannot mix the two
-blocks up. The figures below are from run r13, through global route, except the
-derivative's power, which is that of the four-lane sign-off run r04 on an earlier RTL.
+``staurolite_tq4`` is a second hard macro behind the same pins: the same RTL built with
+four transform lanes, at 1.0 GHz only. It takes one region every 256 cycles, so two
+instances do the work of four of the block. Its views are in ``views/staurolite_tq4/1000``
+and carry the level's name, so that a chip library cannot mix the two blocks up: LEF
+macro, Liberty library and cell, GDS top cell, netlist module and SPEF design are all
+``staurolite_tq4``. The files are named as the block's, with ``staurolite_tq4`` in place
+of ``staurolite_tq``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 25 40 35
+
+   * - Use
+     - Files in ``views/staurolite_tq4/1000``
+     - Built into ``build/staurolite_tq4/1000/handoff``
+   * - timing, functional mode
+     - ``staurolite_tq4_ss.lib``, ``staurolite_tq4_ff.lib`` and their ``_min`` models,
+       ``staurolite_tq4_func.sdc``
+     -
+   * - timing, scan shift
+     - ``staurolite_tq4_shift_ss.lib``, ``staurolite_tq4_shift_ff.lib`` and their
+       ``_min`` models, ``staurolite_tq4_shift.sdc``
+     -
+   * - place and route
+     - ``staurolite_tq4.lef``
+     - ``staurolite_tq4.gds``, ``staurolite_tq4.v``, ``staurolite_tq4.spef``
+   * - test
+     - ``staurolite_tq4_scan.txt``
+     -
+
+Every figure in this section comes from run r15: the clean-checkout build of
+``b0f265f`` with its views, and its sign-off (``runs/r15_tq4_release/record.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
 
    * - Figure
      - Block, grade 1000
+     - Block, grade 1100
      - Derivative
    * - box, notch at the northeast corner
+     - 157.68 um, 63.18 um square
      - 157.68 um, 63.18 um square
      - 180.63 um, 72.36 um square
    * - inner corner of the notch
      - (94.50, 94.50)
+     - (94.50, 94.50)
      - (108.27, 108.27)
    * - L core, bounding box
      - 19,528 um\ :sup:`2`, 24,863 um\ :sup:`2`
+     - 19,528 um\ :sup:`2`, 24,863 um\ :sup:`2`
      - 25,849 um\ :sup:`2`, 32,627 um\ :sup:`2`
+   * - ``clk``
+     - 1.0 GHz
+     - 1.1 GHz
+     - 1.0 GHz
    * - cycles a region, latency with ``lvl_ready`` high
+     - 512, 670
      - 512, 670
      - 256, 325
    * - regions a second, one instance
      - 1.95 million
+     - 2.15 million
      - 3.91 million
    * - instances for 8K60 luma (7.78 million)
      - 4 (7.81 million)
+     - 4 (8.59 million)
      - 2 (7.81 million)
-   * - power
-     - 77.1 mW (run r12)
-     - 87.0 mW (run r04, an estimate for this RTL)
-   * - bounding box for a million regions a second
-     - 12,700 um\ :sup:`2`
-     - 8,350 um\ :sup:`2`
+   * - power on the sustained workload at TT
+     - 77.1 mW
+     - 82.9 mW
+     - 86.1 mW
    * - power for a million regions a second
      - 39.5 mW
-     - 22.3 mW
+     - 38.6 mW
+     - 22.0 mW
+   * - bounding box for a million regions a second
+     - 12,700 um\ :sup:`2`
+     - 11,600 um\ :sup:`2`
+     - 8,350 um\ :sup:`2`
+   * - static drop of the block, VDD / VSS
+     - 1.49% / 1.47%
+     - 1.83% / 1.58%
+     - 1.58% / 1.39%
+   * - left to the chip grid of the 3%
+     - 1.51% / 1.53%
+     - 1.17% / 1.42%
+     - 1.42% / 1.61%
 
-The pins keep their order and edges (``flow/pins.tcl``): the residual stream in the
-middle third of the west edge, the level stream from the inner corner of the notch
+The block's columns are those of run r12, which run r15 repeated on the release commit
+with the same views.
+
+The pins keep their order, layers and edges (``flow/pins.tcl``): the residual stream in
+the middle third of the west edge, the level stream from the inner corner of the notch
 outwards, the register port at the southwest corner and scan on the north edge of the
-west arm. Positions along an edge follow the larger box. The grid has the same layers,
-widths and pitches, so the chip's M8 and M9 straps meet the block's at the same offsets
-from its origin. The derivative's own drop is held to release 1.0's 2.08% on VDD and
-1.79% on VSS, so the chip grid keeps the same share of the 3% (the estimate at global
-route, at 87.0 mW, read 1.73% and 1.51%).
+west arm. Positions along an edge follow the larger box.
 
+.. include:: integration/staurolite_tq4/1000/pins.rst
+
+The SRAMs lie inside the outline and need nothing from the chip. Their places are given
+for the chip's own power and routing plans (lower-left corner, from the block origin, in
+run r15's final DEF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Cell
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_res_buf0``, ``u_res_buf1``
+     - ``fakeregfile_64x64``
+     - (12.96, 92.50), (12.96, 60.19)
+     - FN, FN
+   * - ``u_tp_buf0``, ``u_tp_buf1``
+     - ``fakeregfile_64x64``
+     - (51.62, 76.32), (66.46, 76.32)
+     - FN, N
+   * - ``u_cand0``, ``u_cand1``
+     - ``fakeram_256x64``
+     - (89.39, 110.45), (66.19, 110.45)
+     - FN, FN
+   * - ``u_rate0``, ``u_rate1``
+     - ``fakeram7_128x64``
+     - (161.75, 38.30), (161.75, 12.38)
+     - N, N
+
+The grid has the block's layers, widths and pitches, so the chip's M8 and M9 straps meet
+the derivative's at the same offsets from its origin, the second M8 pairs included, and
+the chip's M8 straps stay 3.8 um clear of those pairs as on the block. The larger box
+only adds straps. The derivative's own drop stays within release 1.0's 2.08% on VDD and
+1.79% on VSS, so the chip grid keeps at least the share of the 3% that the block leaves it.
+
+.. include:: integration/staurolite_tq4/1000/grid.rst
+
+The clocks, the register clock's and scan's rules and the port budgets are the block's.
+The derivative's tree is deeper, so its ``clk`` insertion is larger, and the chip
+balances its own registers against the figures below.
+
+.. include:: integration/staurolite_tq4/1000/clocks.rst
+
+.. include:: integration/staurolite_tq4/1000/ports.rst
+
+.. include:: integration/staurolite_tq4/1000/scan.rst
+
+The placement grid of each orientation is that of the derivative's own box, so it can
+differ from the block's where an orientation mirrors the box.
+
+.. include:: integration/staurolite_tq4/1000/orientations.rst

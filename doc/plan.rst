@@ -876,8 +876,13 @@ that the chip keeps the share of 3% that the integration notes promise. The esti
 routed database of run r12 at 77.1 mW read 1.60% and 1.61%, where sign-off read 1.49%
 and 1.47% on the final database, so the estimate runs about 0.1 point high.
 
-The derivative is open. Run r13 took it through global route, where setup met with
-+1.1 ps after repair, hold met at FF with 175 hold buffers, and global routing had no
-overflow (``runs/r13_tq4_place/record.rst``). Its outline is frozen, and its
-``die_area_um2`` goal is the bounding box's 32,627 um\ :sup:`2`. Closure, the views and
-the release follow as release 1.2.
+Run r13 took the derivative through global route, where setup met with +1.1 ps after
+repair, hold met at FF with 175 hold buffers, and global routing had no overflow
+(``runs/r13_tq4_place/record.rst``). Its outline is frozen, and its ``die_area_um2`` goal
+is the bounding box's 32,627 um\ :sup:`2`. Its first sign-off (run r14) failed only on
+clock slew at two registers that the tree builder had left on long branch nets, so the
+derivative's tree step adds repeaters to any register clock pin more than 50 um from its
+driver (``flow/staurolite_tq4/cts.tcl``, which wraps the block's unchanged tree step).
+Run r15 built it from synthesis in a clean clone and signed it off for release 1.2 with
+setup +23.8 ps at SS and a drop of 1.58% on VDD and 1.39% on VSS at 86.1 mW
+(``runs/r15_tq4_release/record.rst``).

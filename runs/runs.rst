@@ -188,3 +188,15 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router and drc)
      - 11,674
      - :doc:`r14_tq4_first/record`
+   * - r15
+     - ``34ad8fd`` to ``9b08fcd`` (clean clones)
+     - derivative from synthesis with repeaters to far clock sinks, views and sign-off
+       (SIGNOFF PASS with ``--record``); both grades of the block rebuilt from synthesis
+       and signed off again; release 1.2
+     - +23.8 (derivative), sign-off
+     - 0
+     - +10.0 (func and shift, FF, sign-off)
+     - 0
+     - 0 (router and sign-off ``drc``)
+     - 11,672.3 (derivative), sign-off
+     - :doc:`r15_tq4_release/record`
