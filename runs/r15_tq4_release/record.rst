@@ -248,7 +248,21 @@ kit has no LVS deck.
 Release
 -------
 
-Release 1.2 is the commit that adds this record and the derivative's rows of
-``runs/signoff.csv`` (tag ``release-1.2``). ``signoff run --release`` of
-``staurolite_tq4-1000`` and a sign-off run of each of the block's grades were made on it
-afterwards, in clean clones, and their verdicts are given below.
+Release 1.2 is commit ``8901a9f`` (tag ``release-1.2``, local), which adds this record and
+the derivative's rows of ``runs/signoff.csv``. On it, with clean trees in both clones:
+
+.. code-block:: text
+
+   signoff run signoff/staurolite_tq4.toml ... --release
+   SIGNOFF PASS staurolite_tq4-1000: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff run signoff/staurolite_tq.toml -D grade=1000 ...
+   SIGNOFF PASS staurolite_tq-1000: 30 passed; not applicable: frozen, antenna, levels, faults
+   signoff run signoff/staurolite_tq.toml -D grade=1100 ...
+   SIGNOFF PASS staurolite_tq-1100: 30 passed; not applicable: frozen, antenna, levels, faults
+
+In each, lock passed 3 of 3, rebuilt 12 of 12 and record 22 of 22
+(``signoff_release.txt``, ``signoff_release_commit_1000.txt``,
+``signoff_release_commit_1100.txt``). The three runs were first started side by side,
+and the machine's 48 GB ran out: the kernel killed grade 1100's sign-off process after
+its ``grid`` check. Grade 1100 was then run again alone, and that run is the one given
+here. Later sign-off runs on this machine go two at a time.

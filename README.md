@@ -20,8 +20,10 @@ Release 1.2 adds the derivative. Run r15 (`runs/r15_tq4_release/record.rst`) bui
 from synthesis in a clean clone with an empty build folder, and its `make signoff
 LEVEL=staurolite_tq4 SIGNOFF_FLAGS=--record` said **SIGNOFF PASS**. The same run
 rebuilt both grades of the block from synthesis, and each said **SIGNOFF PASS** with
-its views of release 1.1 unchanged. The release commit and its `--release` verdicts are
-given in the run record. Release 1.1 is commit `8c7d328` (tag `release-1.1`, run r12,
+its views of release 1.1 unchanged. Release 1.2 is commit `8901a9f` (tag `release-1.2`).
+On it, `signoff run --release` of the derivative said **SIGNOFF PASS** (30 passed, the
+record's 22 figures among them), and a sign-off run of each block grade said **SIGNOFF
+PASS** (30 passed each). Release 1.1 is commit `8c7d328` (tag `release-1.1`, run r12,
 `runs/r12_release/record.rst`), and release 1.0 is commit `b72a8a5` (tag `release-1.0`,
 run r09). Each stays as it was released.
 
@@ -148,8 +150,9 @@ in the derivative) and compares only with scan off; mutants survive (four in the
 block's runs, three in the derivative's: 21, 28 and 97, `doc/verification.rst`). The
 shift models are characterized with `scan_en` free, so they also carry the functional
 paths into the scan flip-flops' D inputs, which only makes them more pessimistic
-(`doc/integration.rst`). The derivative's floorplan, SRAM-placement, placement and
-tree scripts repeat parts of the block's, which stay as released (`doc/plan.rst`). Known
+(`doc/integration.rst`). The derivative's floorplan, SRAM-placement and placement
+scripts repeat parts of the block's, which stay as released, and its tree step wraps the
+block's (`doc/plan.rst`). Known
 weaknesses are listed in `doc/design_review.rst` and `doc/verification.rst`.
 
 ## Integration
