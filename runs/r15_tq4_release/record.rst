@@ -39,7 +39,7 @@ Commits
 How it was run
 --------------
 
-1. On a new machine with an empty ``/var/cache``, two clones of ``34ad8fd`` were made,
+1. On a new machine with no databases left from earlier runs, two clones of ``34ad8fd`` were made,
    each with ``build/`` linked to an empty folder. In the block's clone ``make signoff
    GRADE=1000`` and ``make signoff GRADE=1100`` ran side by side from synthesis. In the
    derivative's clone ``make global_route LEVEL=staurolite_tq4`` ran at the same time.
