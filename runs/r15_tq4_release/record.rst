@@ -237,6 +237,12 @@ since ``85ab572`` and that the block also uses: ``Makefile``, ``flow/handoff.mk`
 and ``scripts/liberty_check.tcl``. None of them is an input of a block stage up to the
 final database, and the views they build for the block are byte-identical.
 
+The worst paths of each grade by mode at SS and FF, from the sign-off runs on the release
+commit, are in ``paths_block_1000.txt`` and ``paths_block_1100.txt``: setup +31.9 and
++13.4 ps at SS, hold +10.1 ps at FF in both modes, the same paths and figures as run
+r12. The block's layout pictures are those of run r12 (``runs/r12_release``), since the
+rebuilt layouts gave the same views and figures.
+
 Not run
 -------
 
