@@ -84,7 +84,8 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=reset_stall",
-      "+test=reset_ack"
+      "+test=reset_ack",
+      "+test=reset_reg_fields"
     ],
     "timescale": "1ns/1ps"
   },

@@ -62,9 +62,9 @@ set_output_delay {*}$reg_edge -max 2000 [get_ports {reg_ack reg_rdata[*]}]
 set_output_delay {*}$reg_edge -min 0 [get_ports {reg_ack reg_rdata[*]}]
 
 # reg_write, reg_addr and reg_wdata go straight to capture registers on a clk gate that opens only
-# after the synchronized request rises, and the master holds them until reg_ack. They are asynchronous
-# to clk and take the same one-period bound as the clock crossings below. The zero delay on clk only
-# gives the timer a launch for that bound.
+# after the synchronized request rises, and the master holds them until reg_ack or a reg_clk reset.
+# They are asynchronous to clk and take the same one-period bound as the clock crossings below. The
+# zero delay on clk only gives the timer a launch for that bound.
 set access_fields [get_ports {reg_write reg_addr[*] reg_wdata[*]}]
 set_input_delay {*}$clk_edge 0 $access_fields
 set_max_delay $clk_period -ignore_clock_latency -from $access_fields

@@ -94,8 +94,10 @@ module reg_if (
   assign port_idle = port_settled & !req_level & !ack_seen & !reg_ack;
   assign finish = req_level & ack_seen & !clk_in_reset;
 
+  // The request level clears at the edge at which the domain enters reset, like ack_pulse and
+  // read_word, so a request first seen at that edge is not taken.
   always_ff @(posedge reg_clk) begin
-    if (reg_rst)
+    if (reg_rst_next)
       req_level <= 1'b0;
     else if (port_idle & reg_req)
       req_level <= 1'b1;

@@ -86,3 +86,13 @@ max = 360
 [[goal]]
 figure = "die_area_um2"
 max = 24863.0
+
+# Power recovery after release 1.2: energy of the logic and clock tree per clk cycle,
+# in pJ (mW times ns), over the sustained workload's window at TT, with the eight
+# macros' estimated 18 mW above taken out. Release 1.1 read 59.1 pJ at grade 1000
+# (77.1 mW at 1.0 ns) and 59.0 pJ at grade 1100 (82.9 mW at 0.909 ns); the goal is
+# 10% below, in both grades.
+[[goal]]
+figure = "logic_energy_per_cycle_pj"
+value = "(power_mw - 18.0) * period_ns"
+max = 53.2

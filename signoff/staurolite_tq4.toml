@@ -89,7 +89,7 @@ reason = "clk reset state into reg_clk through sync_bit u_reset_state_sync"
 [[crossing]]
 scheme = "other"
 from = ["reg_write", "reg_addr", "reg_wdata"]
-reason = "access fields held by the master until reg_ack, captured in clk on a clock gate that opens only after the request level has passed u_req_sync"
+reason = "access fields held by the master until reg_ack or a reg_clk reset, captured in clk on a clock gate that opens only after the request level has passed u_req_sync"
 
 [[crossing]]
 scheme = "qualified"

@@ -1330,6 +1330,59 @@ module tb_staurolite_tq;
     report_region_cycles(1'b0);
   endtask
 
+  // reg_rst_n falls so that the reg_clk domain enters reset at the first edge that shows a
+  // request (a read of ID). From that edge the master drops reg_req and drives other fields:
+  // a table read in even rounds, a write of 0 to CONTROL in odd rounds. The port must not take
+  // the request, so neither may be made: ERROR.TABLE_BUSY stays 0 and CONTROL.ENABLE stays 1.
+  task automatic run_reset_reg_fields();
+    logic [31:0] data;
+    source_mode = SOURCE_FULL;
+    sink_mode = SINK_RANDOM;
+    reg_write_word(CONTROL, 32'h1);
+    queue_regions(0, 6);
+
+    for (int round = 0; round < 8; round++) begin
+      reg_write_word(ERROR, 32'h1);
+      wait (!master_pending && !master_busy);
+
+      // the domain enters reset at the second edge after the pin falls
+      @(posedge reg_clk);
+      #(reg_period_ns * (0.3 + 0.08 * round));
+      set_reg_rst_n(1'b0);
+      @(posedge reg_clk);
+      #(reg_period_ns * 0.3);
+      reg_write = 1'b0;
+      reg_addr = ID;
+      reg_wdata = 32'h0;
+      reg_req = 1'b1;
+      @(posedge reg_clk);
+      #(0.3);
+      reg_req = 1'b0;
+      if (round % 2 == 0) begin
+        reg_addr = table_address(round % 4 / 2, 3 + round, 0);
+      end else begin
+        reg_write = 1'b1;
+        reg_addr = CONTROL;
+      end
+      wait_reg(2);
+      set_reg_rst_n(1'b1);
+      wait_reg_reset_exit();
+      wait_reg(2);
+
+      reg_read_word(ERROR, data);
+      if (data[0])
+        fail($sformatf("round %0d: a table access was made from fields driven after the reg_clk reset began",
+                       round));
+      reg_read_word(CONTROL, data);
+      if (!data[0]) begin
+        fail($sformatf("round %0d: CONTROL.ENABLE was cleared by a write from fields driven after the reg_clk reset began",
+                       round));
+        reg_write_word(CONTROL, 32'h1);
+      end
+    end
+    finish_run();
+  endtask
+
   // A pulse shorter than a cycle while a refused beat holds the engine. The
   // stall starts 8 + 17 k cycles after region 1's decision beat, at offset k
   // modulo 4.
@@ -1509,6 +1562,7 @@ module tb_staurolite_tq;
       "registers": run_registers();
       "reset_clk": run_reset_clk();
       "reset_reg": run_reset_reg();
+      "reset_reg_fields": run_reset_reg_fields();
       "reset_stall": run_reset_stall();
       "reset_ack": run_reset_ack();
       default: fail($sformatf("unknown test %s", test_name));
