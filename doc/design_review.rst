@@ -285,7 +285,8 @@ from the first sign-off of the derivative (run r14), and R34 from the clock tree
      - An RTL or shared-script change made for the derivative would rebuild the released
        block and invalidate its views and record.
      - high
-     - The RTL stays at ``351f6c7``. The derivative's outline, SRAM places, lane seeds and
+     - The derivative needs no RTL change of its own: it builds the block's RTL. The
+       derivative's outline, SRAM places, lane seeds and
        placement are in ``flow/staurolite_tq4/``, selected by ``LEVEL`` in the Makefile.
        Pins and grid are sourced from the block's scripts unchanged.
      - ``make floorplan`` of both grades after the change reran nothing (content stamps
@@ -332,6 +333,17 @@ from the first sign-off of the derivative (run r14), and R34 from the clock tree
        37.8 ps at FF (``make measure``); setup into the SRAMs +240.2 ps or more at SS,
        hold out of them +126.5 ps or more at FF, while hold into them (their 50 ps hold
        time) binds at +10.4 ps at FF (``make path-readout-final``)
+   * - R35
+     - The ``reg_clk`` domain enters reset at the first edge that shows a request. The
+       port takes it, the ``clk`` side captures the access fields about three ``clk``
+       cycles later, and a master that has dropped ``reg_req`` and changed the fields
+       from that edge gets a table access or a ``CONTROL`` write it never asked for.
+     - high
+     - The request level clears at the edge at which the domain enters reset, so a
+       request first seen at that edge is not taken (``rtl/reg_if.sv``, commit
+       ``6a8805a``). The interface lets the master change the fields from that edge.
+     - ``test=reset_reg_fields`` at two and four lanes, which fails on the RTL before the
+       fix; run r16 rebuilt all three levels with the fix and signed them off
 
 Known limits
 ------------

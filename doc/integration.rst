@@ -203,9 +203,10 @@ its registers, setup time included. The budgets are those of the specification:
      - either
 
 Every input and output has a hold budget of zero from the same mean arrival. ``reg_write``,
-``reg_addr`` and ``reg_wdata`` are held by the master until ``reg_ack`` and go straight
-to capture registers in ``clk``, so they carry no budget but a bound of 1.0 ns inside the
-block, ignoring clock latency. ``rst_n`` and ``reg_rst_n`` are asynchronous and carry the
+``reg_addr`` and ``reg_wdata`` are held by the master until ``reg_ack`` or a ``reg_clk``
+reset and go straight to capture registers in ``clk``, so they carry no budget but a bound
+of one ``clk`` period (1.0 ns, or 909 ps at grade 1100) inside the block, ignoring clock
+latency. ``rst_n`` and ``reg_rst_n`` are asynchronous and carry the
 same bound.
 
 The table below gives the slack of each port group against these budgets and the
@@ -280,8 +281,8 @@ Scan
 ----
 
 The block has eight chains, stitched after placement by location within each clock
-branch. Shift needs ``scan_en`` at 1 and ``test_mode`` at 1, with both clocks from the
-tester at up to 200 MHz. Every scan flip-flop has only an inverted output, so a chain's
+branch. Shift needs ``scan_en`` and ``test_mode`` at 1 and ``rst_n`` and ``reg_rst_n``
+held at 1, with both clocks from the tester at up to 200 MHz. Every scan flip-flop has only an inverted output, so a chain's
 output is the input delayed by its length and inverted once for each flip-flop. The
 clearing stages of the two reset synchronizers have no scan twin and sit inside chains
 behind a scan multiplexer, never at a chain's end.
@@ -344,9 +345,10 @@ second (7680 x 4320 x 60 / 256).
 
 At grade 1000 the four instances cover 8K60 only while ``lvl_ready`` stays high; grade
 1100 leaves about a tenth of the time for the entropy coder's backpressure. The level
-stream of a region starts 670 cycles after its last residual sample with ``lvl_ready``
-high, as the testbench's ``latency`` run measured (run r05, and again in the release
-runs), against a limit of 720 cycles. Each refused level beat stalls the whole engine
+stream of a region starts at most 670 cycles (652 for a region that enters an idle
+engine) after its last residual sample with ``lvl_ready`` high, against a limit of 720
+cycles. The testbench's ``latency`` run measured the 670 (run r05, and again in the
+release runs). Each refused level beat stalls the whole engine
 for one cycle, so the backpressure adds to both figures cycle for cycle.
 
 Four-lane derivative
@@ -412,7 +414,7 @@ Every figure in this section comes from run r15: the clean-checkout build of
    * - cycles a region, latency with ``lvl_ready`` high
      - 512, 670
      - 512, 670
-     - 256, 325
+     - 256, at most 325 (313 for a region that enters an idle engine)
    * - regions a second, one instance
      - 1.95 million
      - 2.15 million

@@ -149,7 +149,9 @@ timing. A mask of zero is taken as ``4'b0001``, so the 16x16 split is chosen.
 ``res_ready`` is high when the engine can take the next beat of the stream. A header is
 taken only when ``CONTROL.ENABLE`` is set and the row engine is near the end of the
 regions already taken, that is once it has read 56 of the 64 words of the last split of
-the last region taken (48 in the 4-lane build). The plan gives the reason. Sample beats of a
+the last region taken (48 in the 4-lane build). The plan gives the reason. The edge at
+which a header is taken is otherwise free, within the region period and the latency limit
+of the plan. Sample beats of a
 region whose header was taken are taken whenever the engine is not stalled, also after
 ``ENABLE`` is cleared. ``res_ready`` is low in every cycle that follows a refused level
 beat, and during reset.
@@ -207,10 +209,12 @@ next request. ``reg_rdata`` holds the read data while ``reg_ack`` is high and is
 after a write.
 
 The access itself is made in the ``clk`` domain through a four-phase handshake (request
-level, acknowledge level, both synchronized by two flip-flops). An access takes about
-eight ``reg_clk`` cycles. The port takes a new request only after the acknowledge level
-from the previous one has fallen again. The handshake assumes ``clk`` at least four times
-as fast as ``reg_clk``, as at the design's 1.0 GHz and 250 MHz.
+level, acknowledge level, both synchronized by two flip-flops). An access is acknowledged
+within eight ``reg_clk`` cycles of the edge that starts it, except across a reset. The
+port takes a new request only after the acknowledge level from the previous one has
+fallen again. The handshake assumes ``clk`` at least four times as fast as ``reg_clk``,
+as at the design's 1.0 GHz and 250 MHz. ``reg_clk`` may stop while no request is in
+progress.
 
 .. list-table:: Register map (word addresses)
    :header-rows: 1
@@ -235,7 +239,7 @@ as fast as ``reg_clk``, as at the design's 1.0 GHz and 250 MHz.
    * - 0x003
      - ``REGIONS``
      - RO
-     - Decision beats sent since reset, modulo 2\ :sup:`32`
+     - Decision beats taken by the entropy coder since reset, modulo 2\ :sup:`32`
    * - 0x004
      - ``ID``
      - RO
@@ -249,7 +253,8 @@ as fast as ``reg_clk``, as at the design's 1.0 GHz and 250 MHz.
      - RW
      - Rate table 1, likewise
 
-Other addresses read as zero and ignore writes, and are acknowledged like any other.
+Other addresses, and the bits of ``CONTROL``, ``STATUS`` and ``ERROR`` above bit 0, read
+as zero and ignore writes. An access to another address is acknowledged like any other.
 
 A table entry is 64 bits. A write to the low half (even address) is kept in a staging
 register. A write to the high half (odd address) writes the whole entry as the written
@@ -289,7 +294,9 @@ While the ``reg_clk`` domain is in reset:
 * ``reg_ack`` is low and ``reg_rdata`` is zero. A request that was in progress is
   forgotten by the port. If its ``clk`` side had already started, the access completes
   there (a write takes effect) but is never acknowledged.
-* The streams and the engine are not affected.
+* From the edge at which the domain enters reset, the master may drop ``reg_req`` and
+  change the other fields. A request first seen at that edge is not taken.
+* The streams, the engine and the registers are not affected.
 
 ``reg_ack`` is held low from the third ``reg_clk`` edge after ``rst_n`` falls (the
 fourth when the synchronizer's first stage resolves late), through a synchronizer of the

@@ -148,9 +148,10 @@ The reconstructed magnitude and the squared error of each coefficient are
 
    d = (a - \hat a)^2
 
-``ds`` is the header's ``dqshift`` and ``2^p >> 1`` is zero for ``p`` = 0. This is the
-reference decoder's dequantization with its shift of ``IQ_SHIFT + log2 size - 5`` when
-``ds = IQ_SHIFT - 2``.
+``ds`` is the header's ``dqshift`` and ``2^p >> 1`` is zero for ``p`` = 0. This follows
+the reference decoder's dequantization (shift ``IQ_SHIFT + log2 size - 5`` when
+``ds = IQ_SHIFT - 2``) on the magnitude. The decoder rounds the signed product, so it
+reconstructs one less for a negative level whose product lies exactly halfway.
 
 The distortion ``D`` of a split is the sum of ``d`` over its 256 coefficients, times 4
 for split 0. The 2-D transform gain is 2 for 16x16 TUs and 4 for the other three
@@ -628,7 +629,8 @@ Clocks, resets and clock gating
      - both clocks at speed, ``scan_en`` = 0, ``test_mode`` = 0
    * - ``shift``
      - ``constraints/shift.sdc``
-     - both clocks at 5 ns from the tester, ``scan_en`` = 1, ``test_mode`` = 1
+     - both clocks at 5 ns from the tester, ``scan_en`` = 1, ``test_mode`` = 1, ``rst_n``
+       and ``reg_rst_n`` held at 1
 
 The block is built in two speed grades from the same RTL, outline, macro and pin
 placement. Grade 1000 runs ``clk`` at 1.0 GHz and is the default. Grade 1100 runs it at
@@ -767,7 +769,7 @@ share of cells at every stage and fails above 32%.
 Four-lane derivative
 --------------------
 
-Level ``staurolite_tq4`` is the frozen RTL (``351f6c7``) built with ``TQ_LANES=4``
+Level ``staurolite_tq4`` is the block's RTL built with ``TQ_LANES=4``
 (``design_tq4.json``) behind the block's pins, at 1.0 GHz and with every target of this
 specification. It takes one region every 256 cycles, and the bench measures 325 cycles of
 latency against the 360 allowed. Its locked limits are

@@ -203,6 +203,13 @@ Runs
      - random
      - four ``reg_rst_n`` pulses alone, each with a read in progress, one of them shorter
        than a ``reg_clk`` cycle
+   * - ``+test=reset_reg_fields``
+     - workload
+     - every cycle
+     - random
+     - eight ``reg_rst_n`` falls, at eight points of a ``reg_clk`` cycle, that put the
+       domain in reset at the first edge of a read of ``ID``; from that edge the master
+       drops ``reg_req`` and drives a table read or a write of 0 to ``CONTROL``
    * - ``+test=reset_stall``
      - workload
      - every cycle
@@ -258,6 +265,11 @@ it, fails. The rate tables are not reloaded, so they must survive the reset.
 ``reset_reg`` presents a read of ``CONTROL`` in the first ``reg_clk`` cycle after each
 ``reg_clk`` reset ends. It must return 1, and the streams must stay bit-exact and keep
 the region period throughout.
+
+``reset_reg_fields`` presents a request at the edge at which the ``reg_clk`` domain
+enters reset, and changes the fields 0.3 ns later, as a master may from that edge
+(:doc:`interface`, "Resets"). The port must not take the request, so after the reset
+``ERROR.TABLE_BUSY`` must read 0 and ``CONTROL.ENABLE`` 1, in all eight rounds.
 
 ``reset_ack`` starts a write of 1 to ``CONTROL`` and drops ``rst_n`` 0.4 to 21.3 ns
 later for 3.3 to 8.1 cycles, in thirteen rounds. An ack that arrives before the reset
@@ -400,6 +412,8 @@ Design review coverage
      - ``reset_ack``
    * - R13
      - ``region_cycles`` of ``workload``
+   * - R35
+     - ``reset_reg_fields``
 
 R7, R8 and R10 concern scan, size and placement and are not bench matters.
 
@@ -420,7 +434,7 @@ runs a test on another case folder.
 The block's sign-off runs the bench at the RTL's default of two lanes. The four-lane
 derivative has a configuration of its own, ``signoff/staurolite_tq4.toml``, whose design
 description ``design_tq4.json`` adds the define ``TQ_LANES=4``, so
-``signoff run signoff/staurolite_tq4.toml --only lock,design,bench`` runs the same twelve
+``signoff run signoff/staurolite_tq4.toml --only lock,design,bench`` runs the same
 runs at four lanes. CI runs it at every landing. It replaced the target
 ``make bench-lanes4``, which built the bench with ``+define+TQ_LANES=4`` by hand and has
 been removed. The bench reads the lane count from the ``ID`` register, and the
