@@ -344,6 +344,18 @@ from the first sign-off of the derivative (run r14), and R34 from the clock tree
        ``6a8805a``). The interface lets the master change the fields from that edge.
      - ``test=reset_reg_fields`` at two and four lanes, which fails on the RTL before the
        fix; run r16 rebuilt all three levels with the fix and signed them off
+   * - R36
+     - The hand-off promises the chip grid a share of the 3% drop limit, but sign-off
+       bars only the locked 3%, so a rebuild with more drop would still pass and leave
+       the chip less than promised.
+     - medium
+     - A goal on sign-off's figure ``ir_drop_pct`` in each level's configuration: at
+       most 2.08% for the block (0.92% left to the chip) and 1.79% for the derivative
+       (1.21% left). The locked file already sets ``limits.ir_drop_pct``, and sign-off
+       refuses a second value from an including file, so the bar is a goal.
+       ``scripts/integration_figures`` reads the bar and refuses to write the tables
+       when a drop is over it.
+     - sign-off ``goals`` in the ``--record`` runs of run r16
 
 Known limits
 ------------

@@ -135,8 +135,10 @@ Grade 1100 (1.1 GHz):
 
 The drop is sign-off's static analysis of the block alone, fed at its M9 pins with ideal
 supplies, at the power of the testbench's sustained workload and the stated SRAM powers.
-The drop of the chip grid up to those pins adds to it, so the chip's share of the 3%
-limit of the specification is the last column.
+The drop of the chip grid up to those pins adds to it. Sign-off holds the block's drop on
+either rail to 2.08% (a goal on its figure ``ir_drop_pct`` in
+``signoff/staurolite_tq.toml``), so the chip grid keeps at least 0.92% of the 3% limit of
+the specification, the last column, in both grades.
 
 Clocks
 ------
@@ -485,8 +487,9 @@ run r15's final DEF).
 The grid has the block's layers, widths and pitches, so the chip's M8 and M9 straps meet
 the derivative's at the same offsets from its origin, the second M8 pairs included, and
 the chip's M8 straps stay 3.8 um clear of those pairs as on the block. The larger box
-only adds straps. The derivative's own drop stays within release 1.0's 2.08% on VDD and
-1.79% on VSS, so the chip grid keeps at least the share of the 3% that the block leaves it.
+only adds straps. Sign-off holds the derivative's own drop on either rail to 1.79% (a goal
+on ``ir_drop_pct`` in ``signoff/staurolite_tq4.toml``), so the chip grid keeps at least
+1.21% of the 3%.
 
 .. include:: integration/staurolite_tq4/1000/grid.rst
 

@@ -250,7 +250,7 @@ estimate. It takes one region every 512 cycles and must send a region's first le
 within 720 cycles of its last residual sample. The 4-lane build stays legal and passes
 the testbench.
 
-.. list-table:: Cells by unit: the 4-lane count of run r01, the 2-lane estimate made from it, the first synthesis at two lanes (run r05), the release synthesis at two lanes (run r12) and the frozen RTL at four lanes (run r13, the derivative)
+.. list-table:: Cells by unit: the 4-lane count of run r01, the 2-lane estimate made from it, the first synthesis at two lanes (run r05), the release synthesis at two lanes (run r12) and the block's RTL at four lanes (run r13, the derivative)
    :header-rows: 1
    :widths: 18 10 10 10 10 10 32
 
@@ -317,7 +317,7 @@ whose strip ring and its read multiplexers do not scale with the lanes, and in t
 quantizer's multipliers. The function is neither padded nor cut, and 54,603 replaces
 48,000 as the estimate that the floorplan and the power figures start from.
 
-The four-lane derivative (see below) is the frozen RTL at four lanes. Its first
+The four-lane derivative (see below) is the block's RTL at four lanes. Its first
 synthesis (run r13) counts 81,467 cells, 694 more than run r01 on the older RTL, and
 15% under its planned size of 96,000.
 
@@ -743,9 +743,10 @@ and 6.4 um from those of M9. The extra pair halves that run and takes no signal 
 M7. The IR-drop figure is the block's own, from its M9 pins. The chip grid's drop to
 those pins adds to it, so the 3% is shared between the two levels. Before the extra
 pair, run r09 read 2.08% on VDD and 1.79% on VSS for the block at 1.0 GHz. With it, run
-r12 read 1.49% and 1.47% at 1.0 GHz (77.1 mW) and 1.83% and 1.58% at 1.1 GHz (82.9 mW),
-which leaves at least 1.17% on VDD and 1.42% on VSS for the chip grid (see the
-integration notes).
+r12 read 1.49% and 1.47% at 1.0 GHz (77.1 mW) and 1.83% and 1.58% at 1.1 GHz (82.9 mW).
+Sign-off holds the block's drop on either rail to 2.08% by a goal on its figure
+``ir_drop_pct`` (``signoff/staurolite_tq.toml``), so the chip grid keeps at least 0.92%
+(see the integration notes).
 
 Each SRAM's supply pins are M4 bars, which the grid reaches only where an M5 strap
 crosses them. The core's M5 straps (0.12 um wide, one pair every 5.4 um) give too few
@@ -871,8 +872,9 @@ not fences, because OpenROAD's global placer diverged (GPL-0305) with them as re
 the L-shaped core, and because the buffers that repair adds later could not enter a
 fence.
 
-The static drop must stay at or below release 1.0's 2.08% on VDD and 1.79% on VSS, so
-that the chip keeps the share of 3% that the integration notes promise. The estimate of
+The static drop of either rail is held to 1.79% by a goal on sign-off's figure
+``ir_drop_pct`` (``signoff/staurolite_tq4.toml``), so that the chip grid keeps the 1.21%
+of the 3% that the integration notes promise. The estimate of
 ``scripts/drop_estimate.tcl`` on the globally routed database, at run r04's 87.0 mW, read
 1.73% on VDD and 1.51% on VSS in run r13. The same estimate on the block's globally
 routed database of run r12 at 77.1 mW read 1.60% and 1.61%, where sign-off read 1.49%

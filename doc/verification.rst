@@ -578,7 +578,7 @@ by the draw).
 Four-lane derivative
 ~~~~~~~~~~~~~~~~~~~~
 
-The four-lane derivative (level ``staurolite_tq4``) is the frozen RTL built with
+The four-lane derivative (level ``staurolite_tq4``) is the block's RTL built with
 ``TQ_LANES=4`` from ``design_tq4.json``, with the same testbench and cases. Its function
 checks ran in run r13, from the project's root::
 

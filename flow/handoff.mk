@@ -141,7 +141,7 @@ $(CHECKS)/clock_%.txt: $(BUILD)/final.odb scripts/mode_clock_report.tcl scripts/
 # Run after handoff-check and a sign-off run, and name the run, as in RUN="run r07 final database".
 IR_REPORT ?= $(SIGNOFF_OUT)/report.json
 
-integration-figures: $(handoff_views) $(CHECKS)/clock_func.txt $(CHECKS)/clock_shift.txt scripts/integration_figures
+integration-figures: $(handoff_views) $(CHECKS)/clock_func.txt $(CHECKS)/clock_shift.txt scripts/integration_figures $(SIGNOFF_CONFIG)
 	@test -n "$(RUN)" || (echo 'integration-figures: name the run, as in RUN="run r07 final database"'; false)
 	$(PYTHON) scripts/integration_figures --run "$(RUN)" --handoff $(HANDOFF) --name $(VIEW_NAME) \
-		--ir-report $(IR_REPORT) --out doc/integration/$(level_folder)$(GRADE)
+		--ir-report $(IR_REPORT) --config $(SIGNOFF_CONFIG) --out doc/integration/$(level_folder)$(GRADE)

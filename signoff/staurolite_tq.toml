@@ -152,6 +152,14 @@ built = "build/$grade/handoff/staurolite_tq_shift.sdc"
 committed = "views/$grade/staurolite_tq_scan.txt"
 built = "build/$grade/handoff/staurolite_tq_scan.txt"
 
+# Static drop, the worse of the two rails. The locked limit of 3% is shared with the chip
+# grid, and the integration notes promise the chip at least 0.92% of it, so the level's own
+# drop is held to 2.08%. The locked file sets limits.ir_drop_pct, which an including file
+# cannot set again, so the bar is a goal on sign-off's figure ir_drop_pct.
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.08
+
 [power]
 workload = "test=workload"
 # The sustained window: from the first header taken to the last level beat sent,

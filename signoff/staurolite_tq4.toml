@@ -154,6 +154,14 @@ built = "build/staurolite_tq4/$grade/handoff/staurolite_tq4_shift.sdc"
 committed = "views/staurolite_tq4/$grade/staurolite_tq4_scan.txt"
 built = "build/staurolite_tq4/$grade/handoff/staurolite_tq4_scan.txt"
 
+# Static drop, the worse of the two rails. The locked limit of 3% is shared with the chip
+# grid, and the integration notes promise the chip at least 1.21% of it, so the level's own
+# drop is held to 1.79%. The locked file sets limits.ir_drop_pct, which an including file
+# cannot set again, so the bar is a goal on sign-off's figure ir_drop_pct.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.79
+
 [power]
 workload = "test=workload"
 # The sustained window: from the first header taken to the last level beat sent,
