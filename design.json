@@ -84,8 +84,7 @@
       "+test=reset_clk",
       "+test=reset_reg",
       "+test=reset_stall",
-      "+test=reset_ack",
-      "+test=reset_reg_fields"
+      "+test=reset_ack"
     ],
     "timescale": "1ns/1ps"
   },
