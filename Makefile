@@ -44,7 +44,7 @@ BUILD := build/$(LEVEL)/$(GRADE)/flow
 # Floorplan and placement scripts of its own: outline, macros and lane seeds, and a
 # global placement that starts from the seeds
 floorplan_script := flow/$(LEVEL)/floorplan.tcl
-floorplan_scripts := $(filter-out flow/$(LEVEL)/place.tcl flow/$(LEVEL)/cts.tcl,$(wildcard flow/$(LEVEL)/*.tcl)) flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
+floorplan_scripts := $(filter-out flow/$(LEVEL)/place.tcl flow/$(LEVEL)/cts.tcl flow/$(LEVEL)/eco_vt.tcl flow/$(LEVEL)/final.tcl,$(wildcard flow/$(LEVEL)/*.tcl)) flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl
 place_script := flow/$(LEVEL)/place.tcl
 # The block's tree step, with repeaters to register clock pins far from their driver
 cts_script := flow/$(LEVEL)/cts.tcl
@@ -61,7 +61,7 @@ SIGNOFF_OUT := build/signoff/$(LEVEL)-$(GRADE)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: synth floorplan place cts global_route route eco eco2 eco3 eco4 final flow-check early global-place flow-check-global path-readout path-readout-final drop-estimate unit-map model-test cases cases-check reset-x reset-x-bad bench-extra bench-extra-bad signoff-quick ci signoff FORCE
+.PHONY: synth floorplan place cts global_route route eco eco2 eco3 eco4 eco5 final flow-check early global-place flow-check-global path-readout path-readout-final drop-estimate unit-map model-test cases cases-check reset-x reset-x-bad bench-extra bench-extra-bad signoff-quick ci signoff FORCE
 
 # Content stamps: a stage runs again when the content of its inputs changes,
 # not when a file is only touched. The stamp keeps its date while the sums match.
@@ -120,6 +120,13 @@ eco2_inputs := $(BUILD)/eco.odb $(eco_scripts)
 eco3_inputs := $(BUILD)/eco2.odb $(eco_scripts)
 eco4_inputs := $(BUILD)/eco3.odb $(eco_scripts)
 final_inputs := $(BUILD)/eco4.odb flow/final.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+ifeq ($(LEVEL),staurolite_tq4)
+# The derivative: a threshold-voltage ECO on round 4's routed database, read by its final stage
+eco5_inputs := $(BUILD)/eco4.odb flow/$(LEVEL)/eco_vt.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+eco5_script := flow/$(LEVEL)/eco_vt.tcl
+final_inputs := $(BUILD)/eco5.odb flow/$(LEVEL)/final.tcl flow/final.tcl scripts/clock_report.tcl flow/timing.tcl constraints/func.sdc $(common_scripts)
+final_script := flow/$(LEVEL)/final.tcl
+endif
 
 define openroad_stage
 $(BUILD)/$(1).stamp: $$($(1)_inputs) FORCE
@@ -132,6 +139,9 @@ $(1): $(BUILD)/$(1).odb
 endef
 
 $(foreach stage,floorplan place cts global_route route final,$(eval $(call openroad_stage,$(stage))))
+ifeq ($(LEVEL),staurolite_tq4)
+$(eval $(call openroad_stage,eco5))
+endif
 
 # ECO rounds: 1 and 3 repair functional mode, 2 and 4 shift mode, all in flow/eco.tcl
 define eco_round
