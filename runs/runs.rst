@@ -200,3 +200,15 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router and sign-off ``drc``)
      - 11,672.3 (derivative), sign-off
      - :doc:`r15_tq4_release/record`
+   * - r16
+     - ``6a8805a`` to ``a0f3b3e`` (clean clones)
+     - all three levels from synthesis with the register port's reset fix; the block's
+       grades signed off with ``--record`` (SIGNOFF OPEN, only the deferred energy goal);
+       the derivative through a threshold-voltage ECO and sign-off ``slack`` only
+     - +37.9 / +12.2 (block), +22.4 (derivative), sign-off
+     - 0
+     - +10.0 (FF, sign-off)
+     - 0
+     - 0 (router)
+     - 8,170.7 / 8,205.7 (block), sign-off
+     - :doc:`r16_reset_fix/record`
