@@ -16,6 +16,38 @@ every 256 cycles.
 |---|---|---|
 | <img src="runs/r12_release/layout_1000.png" alt="Final block of grade 1000, run r12" width="260"> | <img src="runs/r12_release/layout_1100.png" alt="Final block of grade 1100, run r12" width="260"> | <img src="runs/r15_tq4_release/layout_final.png" alt="Final derivative, run r15" width="300"> |
 
+## Current state (run r16, commits `6a8805a` to `d0e7884`)
+
+The RTL changed at `6a8805a`: the register port no longer takes a request first seen
+at the edge at which the `reg_clk` domain enters reset (review row R35). Run r16
+(`runs/r16_reset_fix/record.rst`) rebuilt all three levels from synthesis with it.
+
+- Block, both grades: `make signoff GRADE=G SIGNOFF_FLAGS=--record` on the views of
+  `d0e7884` says **SIGNOFF OPEN** (28 passed), open only on the deferred goal
+  `logic_energy_per_cycle_pj` (59.1 pJ at grade 1000 and 59.0 at grade 1100, against at
+  most 53.2; `signoff/pending`). Setup +37.9 ps (1000) and +12.2 ps (1100) at SS, hold
+  +10.0 / +10.1 ps at FF, drop 1.49% / 1.64% at 77.1 / 82.9 mW. Views in `views/1000`
+  and `views/1100` and the rows of `runs/signoff.csv` are from this run.
+- Derivative: its new final database, after a threshold-voltage ECO on the routed
+  database (`make eco5`, `a0f3b3e`), passes sign-off `slack` (+22.4 ps setup, +10.0 ps
+  hold). Its views, view checks and a full sign-off run were **not** made at the new
+  RTL, so `views/staurolite_tq4/1000` and its `runs/signoff.csv` rows are still run r15's,
+  built from the RTL before the fix. It is not signed off at the current RTL.
+- Open with a `tool:` reason: sign-off's design check allows twelve bench runs, and the
+  bench has thirteen, so `reset_reg_fields` runs as an `[[extra_bench]]` (coverage and
+  mutants only, not at a release) and in the project's own `make bench-extra` (PASS at
+  two lanes with 1.0 and 0.909 ns and at four lanes; `make bench-extra-bad` fails on the
+  unfixed RTL, as it must).
+- No release was made after release 1.2, and no `--release` run was made at r16.
+- Static drop: each level's configuration bars sign-off's `ir_drop_pct` by a goal: at
+  most 2.08% on either rail for the block (the chip grid keeps at least 0.92% of the 3%)
+  and 1.79% for the derivative (at least 1.21%).
+
+The sections below describe releases 1.1 and 1.2 and give their figures, with the run
+that made each.
+
+## Releases
+
 Release 1.2 adds the derivative. Run r15 (`runs/r15_tq4_release/record.rst`) built it
 from synthesis in a clean clone with an empty build folder, and its `make signoff
 LEVEL=staurolite_tq4 SIGNOFF_FLAGS=--record` said **SIGNOFF PASS**. The same run
@@ -29,7 +61,7 @@ run r09). Each stays as it was released.
 
 ## Targets and results
 
-The RTL is frozen at commit `351f6c7`. The block's outline is a 157.68 um box with a
+The RTL of releases 1.0 to 1.2 is that of commit `351f6c7`; the current RTL is `6a8805a` (above). The block's outline is a 157.68 um box with a
 63.18 um notch (L core 19,528 um2). The block's figures below come from run r12: both
 grades built from synthesis to GDS and the hand-off views with the flow of commit
 `0fe201e`, then signed off with `make signoff GRADE=G SIGNOFF_FLAGS=--record` at
@@ -85,7 +117,7 @@ the same RTL and bench for both grades, and sign-off runs them again for each.
 | SLVT share | <= 32% of cells | 1.9% of 54,449 cells | `scripts/slvt_share.py` |
 | Starting utilization | 54% | 54.0% of the L core at freeze; 58.3% at the final database (cells, taps and SRAMs) | floorplan log, `scripts/utilization.py` |
 | Signal layers | M1 to M7, M8 and M9 grid only | routed on M2 to M7, 0 router violations | sign-off `routing` |
-| Static IR drop | <= 3% per rail | VDD 1.83%, VSS 1.58% at 82.9 mW (at most release 1.0's 2.08% and 1.79%) | sign-off `ir` |
+| Static IR drop | <= 3% per rail; sign-off goal `ir_drop_pct` at most 2.08% on either rail | VDD 1.83%, VSS 1.58% at 82.9 mW (run r16: 1.64% / 1.58%) | sign-off `ir`, `goals` |
 | Power | reported | 82.9 mW on the sustained workload at TT | sign-off `power` |
 | DRC, LVS | kit decks | pass (DRC on 52 of 256 windows, LVS traced to the cells' pins) | sign-off `drc`, `lvs` |
 | Coverage, mutants | 90%; 85% and 70% | lines 99.4%, branches 98.1%; mutants 90% and 95% | sign-off |
@@ -121,7 +153,7 @@ database.
 | Die area | <= 32,627.2 um2 | 32,627.2 um2 (180.63 um box, 72.36 um notch) | sign-off `goals` |
 | Starting utilization | 54% | 54.1% of the L core at freeze; 57.5% at the final database (cells, taps and SRAMs) | floorplan log, `scripts/utilization.py` |
 | Signal layers | M1 to M7, M8 and M9 grid only | routed on M2 to M7, 0 router violations | sign-off `routing` |
-| Static IR drop | <= 3% per rail, and release 1.0's 2.08% / 1.79% | VDD 1.58%, VSS 1.39% at 86.1 mW (estimate at global route in run r13: 1.73% / 1.51% at 87.0 mW) | sign-off `ir` |
+| Static IR drop | <= 3% per rail; sign-off goal `ir_drop_pct` at most 1.79% on either rail (held from run r16 on; r15's figures meet it) | VDD 1.58%, VSS 1.39% at 86.1 mW (estimate at global route in run r13: 1.73% / 1.51% at 87.0 mW) | sign-off `ir` |
 | Power | reported | 86.1 mW on the sustained workload at TT (run r04's estimate 87.0 mW) | sign-off `power` |
 | DRC, LVS | kit decks | pass (DRC on 73 of 361 windows, LVS traced to the cells' pins) | sign-off `drc`, `lvs` |
 | Coverage, mutants | 90%; 85% and 70% | lines 99.5%, branches 98.3%; mutants 93.3% and 95% | sign-off |
@@ -129,9 +161,12 @@ database.
 
 ## Status
 
-Signed off: both grades of the block (run r12, and again in run r15) and the four-lane
-derivative (run r15). The list of pending items is empty for both levels. How release
-1.2 was run, step by step, is in `runs/r15_tq4_release/record.rst`.
+Release 1.2 (commit `8901a9f`) signed off both grades of the block and the derivative, at
+the RTL before `6a8805a`. At the current RTL (run r16): both block grades say SIGNOFF
+OPEN with `--record`, open only on the deferred energy goal; the derivative has passed
+sign-off `slack` only and is not signed off. `signoff/pending` holds two rows: the
+energy goal (deferred) and the thirteenth bench run (`tool:`). How release 1.2 was run
+is in `runs/r15_tq4_release/record.rst`, and run r16 in `runs/r16_reset_fix/record.rst`.
 
 Closed: specification at two lanes with its review (R14 to R34), reference model, RTL
 (frozen at two lanes; the four-lane build is the derivative), testbench with phase
@@ -168,7 +203,7 @@ In short:
 | `clk` | 1.0 GHz | 1.1 GHz (909 ps) | 1.0 GHz |
 | Box, notch | 157.68 um, 63.18 um | 157.68 um, 63.18 um | 180.63 um, 72.36 um |
 | Static drop of the block (VDD / VSS) | 1.49% / 1.47% (r12) | 1.83% / 1.58% (r12) | 1.58% / 1.39% (r15) |
-| Left to the chip grid of the 3% | 1.51% / 1.53% | 1.17% / 1.42% | 1.42% / 1.61% |
+| Left to the chip grid of the 3%, held by sign-off | at least 0.92% | at least 0.92% | at least 1.21% |
 | clk insertion, mean at SS / FF | 291.3 / 175.7 ps (r12) | 291.7 / 175.1 ps (r12) | 305.7 / 180.2 ps (r15) |
 | Power on the sustained workload | 77.1 mW (r12) | 82.9 mW (r12) | 86.1 mW (r15) |
 | Regions a second, one instance | 1.95 million | 2.15 million | 3.91 million |
@@ -190,7 +225,7 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` of grade 1000, global placement with `signoff --early` of grade 1100, and beside them the derivative's `signoff --only lock,design,bench`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` (666 s on a clean clone of `71ee85f` with an empty HOME, 14 passed, 0 failed) |
+| `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` of grade 1000, global placement with `signoff --early` of grade 1100, and beside them the derivative's `signoff --only lock,design,bench`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` and `make bench-extra bench-extra-bad` (the steps before those two: 666 s on a clean clone of `71ee85f` with an empty HOME, 14 passed, 0 failed; CI with the two new steps was not run before this landing) |
 | `make path-readout drop-estimate unit-map` | at global route: the derivative's named paths with slack and skew, the static-drop estimate at `DROP_POWER_MW` (default 87.0), and the placement picture by unit and lane |
 | `make path-readout-final` | the same named paths, with the paths into and out of each SRAM, on the final database with its SPEF |
 | `make place` | synthesis, floorplan and placement into `build/GRADE/flow` |
@@ -199,6 +234,8 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 | `make handoff-check handoff-bad` | the LEF read back against the final database, the models of each mode against flat timing at SS and FF, and each check rejecting a bad copy of its view |
 | `make scan-flush scan-flush-bad` | the chain flush on the final netlist, and its failure on a copy with one chain cut |
 | `make measure measure-bad` | clock insertion and skew by mode, corner and clock, hold buffers by path class, L utilization and SLVT share of `final.odb`, `final.spef` and `final.def` in `FLOW_BUILD` (each overridable as `MEASURE_ODB`, `MEASURE_SPEF`, `MEASURE_DEF`) into `reports/measure`, and each of these scripts failing on a bad input made from those files |
+| `make bench-extra bench-extra-bad` | the bench's runs beyond sign-off's twelve (`[[extra_bench]]`, today `reset_reg_fields`) at two lanes with `clk` at 1.0 and 0.909 ns and at four lanes, and their failure on a copy with the old register-port reset |
+| `make eco5 LEVEL=staurolite_tq4` | the derivative's threshold-voltage ECO on round 4's routed database, read by its final stage |
 | `make reset-x reset-x-bad` | the four-state reset check in Icarus, and its failure on a copy without one reset |
 | `make signoff` | everything to GDS and the views, the project's own checks and `signoff run` of the grade's variant (`SIGNOFF_FLAGS=--record` writes its rows of `runs/signoff.csv`; `--release` applies the release bars, in a run of its own) |
 | `make integration-figures` | the tables of `doc/integration/GRADE/` from the hand-off views and the sign-off report (`RUN="run rNN final database"` names the run) |
