@@ -343,7 +343,9 @@ from the first sign-off of the derivative (run r14), and R34 from the clock tree
        request first seen at that edge is not taken (``rtl/reg_if.sv``, commit
        ``6a8805a``). The interface lets the master change the fields from that edge.
      - ``test=reset_reg_fields`` at two and four lanes, which fails on the RTL before the
-       fix; run r16 rebuilt all three levels with the fix and signed them off
+       fix (``make bench-extra``, ``make bench-extra-bad``); run r16 rebuilt all three
+       levels with the fix: both block grades signed off with ``--record`` (open only on
+       the deferred energy goal), the derivative through sign-off ``slack`` only
    * - R36
      - The hand-off promises the chip grid a share of the 3% drop limit, but sign-off
        bars only the locked 3%, so a rebuild with more drop would still pass and leave
@@ -355,7 +357,8 @@ from the first sign-off of the derivative (run r14), and R34 from the clock tree
        refuses a second value from an including file, so the bar is a goal.
        ``scripts/integration_figures`` reads the bar and refuses to write the tables
        when a drop is over it.
-     - sign-off ``goals`` in the ``--record`` runs of run r16
+     - sign-off ``goals`` in the ``--record`` runs of run r16 (block: 1.49% and 1.64%
+       against 2.08); the derivative's bar was not yet exercised by a sign-off run
 
 Known limits
 ------------
