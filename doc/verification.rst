@@ -266,7 +266,12 @@ it, fails. The rate tables are not reloaded, so they must survive the reset.
 ``reg_clk`` reset ends. It must return 1, and the streams must stay bit-exact and keep
 the region period throughout.
 
-``reset_reg_fields`` presents a request at the edge at which the ``reg_clk`` domain
+``reset_reg_fields`` is the thirteenth run. Sign-off's design check allows twelve runs in
+``design.json``, so it is listed under ``[[extra_bench]]`` in each configuration, which
+sign-off runs in coverage and mutants only (not at a release), and ``make bench-extra``
+runs it at two lanes with ``clk`` at 1.0 and 0.909 ns and at four lanes (``make
+bench-extra-bad`` fails on a copy with the old reset). It presents a request at the edge
+at which the ``reg_clk`` domain
 enters reset, and changes the fields 0.3 ns later, as a master may from that edge
 (:doc:`interface`, "Resets"). The port must not take the request, so after the reset
 ``ERROR.TABLE_BUSY`` must read 0 and ``CONTROL.ENABLE`` 1, in all eight rounds.
