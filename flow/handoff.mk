@@ -11,7 +11,7 @@ VIEWS := views/$(level_folder)$(GRADE)
 view := $(HANDOFF)/$(VIEW_NAME)
 rename_view = $(PYTHON) flow/rename_view.py $(1) $(2) $(3) --top staurolite_tq --name $(VIEW_NAME)
 
-.PHONY: gds scan-flush scan-flush-bad handoff handoff-check handoff-bad lef-check liberty-check views integration-figures
+.PHONY: gds scan-flush scan-flush-bad handoff handoff-check handoff-bad lef-check liberty-check views integration-figures integration-figures-bad
 
 # Layout
 $(BUILD)/final.gds: $(BUILD)/final.odb flow/gds.py
@@ -145,3 +145,16 @@ integration-figures: $(handoff_views) $(CHECKS)/clock_func.txt $(CHECKS)/clock_s
 	@test -n "$(RUN)" || (echo 'integration-figures: name the run, as in RUN="run r07 final database"'; false)
 	$(PYTHON) scripts/integration_figures --run "$(RUN)" --handoff $(HANDOFF) --name $(VIEW_NAME) \
 		--ir-report $(IR_REPORT) --config $(SIGNOFF_CONFIG) --out doc/integration/$(level_folder)$(GRADE)
+
+# The drop bar must stop the tables: the same run against a copy of the configuration
+# whose bar lies below any drop
+integration-figures-bad: $(handoff_views) $(CHECKS)/clock_func.txt $(CHECKS)/clock_shift.txt scripts/integration_figures $(SIGNOFF_CONFIG)
+	@mkdir -p $(CHECKS)/bad_bar
+	sed '/^figure = "ir_drop_pct"$$/{n;s/^max = .*/max = 0.01/}' $(SIGNOFF_CONFIG) > $(CHECKS)/bad_bar/config.toml
+	@! cmp -s $(SIGNOFF_CONFIG) $(CHECKS)/bad_bar/config.toml || (echo "integration-figures-bad: the bar was not lowered"; false)
+	@set +e; $(PYTHON) scripts/integration_figures --run "bad bar" --handoff $(HANDOFF) --name $(VIEW_NAME) \
+		--ir-report $(IR_REPORT) --config $(CHECKS)/bad_bar/config.toml --out $(CHECKS)/bad_bar/out \
+		> $(CHECKS)/bad_bar/log.txt 2>&1; status=$$?; cat $(CHECKS)/bad_bar/log.txt; \
+	if [ $$status -ne 0 ] && grep -q 'is over the bar of 0.01%' $(CHECKS)/bad_bar/log.txt; then \
+		echo "integration-figures-bad: the lowered bar stops the tables, as it must"; \
+	else echo "integration-figures-bad: the lowered bar was not caught (exit $$status)"; false; fi
