@@ -46,18 +46,18 @@ staurolite_tq4-1000,bench_latency_cycles,325
 staurolite_tq4-1000,bench_region_cycles,256
 staurolite_tq4-1000,bench_workload_end_ns,21222
 staurolite_tq4-1000,bench_workload_start_ns,14056
-staurolite_tq4-1000,cell_area_um2,11672.3
+staurolite_tq4-1000,cell_area_um2,11669
 staurolite_tq4-1000,core_area_um2,31085.2
 staurolite_tq4-1000,die_area_um2,32627.2
 staurolite_tq4-1000,excepted_endpoints,892
 staurolite_tq4-1000,exceptions,18
-staurolite_tq4-1000,hold_slack_ns,0.010005
+staurolite_tq4-1000,hold_slack_ns,0.010023
 staurolite_tq4-1000,latency_cycles_at_4_lanes,325
 staurolite_tq4-1000,max_delays_ns,1
 staurolite_tq4-1000,period_ns,1
-staurolite_tq4-1000,power_mw,86.0609
+staurolite_tq4-1000,power_mw,86.1325
 staurolite_tq4-1000,region_cycles_at_4_lanes,256
-staurolite_tq4-1000,setup_slack_ns,0.023834
-staurolite_tq4-1000,synth_cells,81459
+staurolite_tq4-1000,setup_slack_ns,0.022381
+staurolite_tq4-1000,synth_cells,81461
 staurolite_tq4-1000,timed_endpoints,39312
-staurolite_tq4-1000,wire_length_um,403472
+staurolite_tq4-1000,wire_length_um,402293
