@@ -343,9 +343,10 @@ from the first sign-off of the derivative (run r14), and R34 from the clock tree
        request first seen at that edge is not taken (``rtl/reg_if.sv``, commit
        ``6a8805a``). The interface lets the master change the fields from that edge.
      - ``test=reset_reg_fields`` at two and four lanes, which fails on the RTL before the
-       fix (``make bench-extra``, ``make bench-extra-bad``); run r16 rebuilt all three
-       levels with the fix: both block grades signed off with ``--record`` (open only on
-       the deferred energy goal), the derivative through sign-off ``slack`` only
+       fix (``make bench-extra``, ``make bench-extra-bad``); run r17 built all three
+       levels with the fix from synthesis and signed each off with ``--record``: both
+       block grades SIGNOFF OPEN only on the deferred energy goal, the derivative SIGNOFF
+       PASS, and PASS again with ``--release``
    * - R36
      - The hand-off promises the chip grid a share of the 3% drop limit, but sign-off
        bars only the locked 3%, so a rebuild with more drop would still pass and leave
@@ -357,8 +358,10 @@ from the first sign-off of the derivative (run r14), and R34 from the clock tree
        refuses a second value from an including file, so the bar is a goal.
        ``scripts/integration_figures`` reads the bar and refuses to write the tables
        when a drop is over it.
-     - sign-off ``goals`` in the ``--record`` runs of run r16 (block: 1.49% and 1.64%
-       against 2.08); the derivative's bar was not yet exercised by a sign-off run
+     - sign-off ``goals`` in the ``--record`` runs of run r17 (block: 1.49% and 1.64%
+       against 2.08; derivative: 1.58% against 1.79); ``make integration-figures-bad``
+       stops the tables of each level on a copy of its configuration with the bar at
+       0.01%
 
 Known limits
 ------------

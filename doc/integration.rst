@@ -17,10 +17,10 @@ Where the figures differ, the notes give a table for each grade.
 The tables below are written by ``scripts/integration_figures`` from the hand-off views
 and the reports of one run, and each names that run. They are committed together with
 the generator under ``doc/integration/GRADE/``. After a new run, ``make
-integration-figures GRADE=G RUN="run rNN final database"`` writes them again. The present
-tables of both grades come from the final databases of run r12, the release run of
-release 1.1, and the static drop from its ``signoff run`` of each grade
-(``runs/r12_release``).
+integration-figures GRADE=G RUN="run rNN final database"`` writes them again, and stops
+if a drop is over the level's bar. The present tables of every level come from the final
+databases of run r17, the run of release 1.3, and the static drop from its ``signoff
+run`` of each level (``runs/r17_rebuild``).
 
 Views
 -----
@@ -386,8 +386,8 @@ of ``staurolite_tq``.
      - ``staurolite_tq4_scan.txt``
      -
 
-Every figure in this section comes from run r15: the clean-checkout build of
-``b0f265f`` with its views, and its sign-off (``runs/r15_tq4_release/record.rst``).
+Every figure in this section comes from run r17: the clean-checkout build of
+``e8931ab`` with its views, and the sign-off of each level (``runs/r17_rebuild/record.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -439,15 +439,16 @@ Every figure in this section comes from run r15: the clean-checkout build of
      - 8,350 um\ :sup:`2`
    * - static drop of the block, VDD / VSS
      - 1.49% / 1.47%
-     - 1.83% / 1.58%
-     - 1.58% / 1.39%
-   * - left to the chip grid of the 3%
-     - 1.51% / 1.53%
-     - 1.17% / 1.42%
-     - 1.42% / 1.61%
-
-The block's columns are those of run r12, which run r15 repeated on the release commit
-with the same views.
+     - 1.64% / 1.58%
+     - 1.58% / 1.38%
+   * - held by sign-off to, on either rail
+     - 2.08%
+     - 2.08%
+     - 1.79%
+   * - left to the chip grid of the 3%, at least
+     - 0.92%
+     - 0.92%
+     - 1.21%
 
 The pins keep their order, layers and edges (``flow/pins.tcl``): the residual stream in
 the middle third of the west edge, the level stream from the inner corner of the notch
@@ -458,7 +459,7 @@ west arm. Positions along an edge follow the larger box.
 
 The SRAMs lie inside the outline and need nothing from the chip. Their places are given
 for the chip's own power and routing plans (lower-left corner, from the block origin, in
-run r15's final DEF).
+run r17's final DEF).
 
 .. list-table::
    :header-rows: 1

@@ -743,7 +743,7 @@ and 6.4 um from those of M9. The extra pair halves that run and takes no signal 
 M7. The IR-drop figure is the block's own, from its M9 pins. The chip grid's drop to
 those pins adds to it, so the 3% is shared between the two levels. Before the extra
 pair, run r09 read 2.08% on VDD and 1.79% on VSS for the block at 1.0 GHz. With it, run
-r12 read 1.49% and 1.47% at 1.0 GHz (77.1 mW) and 1.83% and 1.58% at 1.1 GHz (82.9 mW).
+r17 reads 1.49% and 1.47% at 1.0 GHz (77.1 mW) and 1.64% and 1.58% at 1.1 GHz (82.9 mW).
 Sign-off holds the block's drop on either rail to 2.08% by a goal on its figure
 ``ir_drop_pct`` (``signoff/staurolite_tq.toml``), so the chip grid keeps at least 0.92%
 (see the integration notes).
@@ -887,6 +887,8 @@ is the bounding box's 32,627 um\ :sup:`2`. Its first sign-off (run r14) failed o
 clock slew at two registers that the tree builder had left on long branch nets, so the
 derivative's tree step adds repeaters to any register clock pin more than 50 um from its
 driver (``flow/staurolite_tq4/cts.tcl``, which wraps the block's unchanged tree step).
-Run r15 built it from synthesis in a clean clone and signed it off for release 1.2 with
-setup +23.8 ps at SS and a drop of 1.58% on VDD and 1.39% on VSS at 86.1 mW
-(``runs/r15_tq4_release/record.rst``).
+After the ECO rounds, a threshold-voltage ECO on the routed database moves the cells of
+any path still short of setup to SLVT with no wire change (``make eco5``,
+``flow/staurolite_tq4/eco_vt.tcl``). Run r17 built it from synthesis in a clean clone
+and signed it off for release 1.3 with setup +22.4 ps at SS and a drop of 1.58% on VDD
+and 1.38% on VSS at 86.1 mW (``runs/r17_rebuild/record.rst``).

@@ -595,8 +595,8 @@ The run was made on commit ``85ab572``, with ``design_tq4.json``,
 changes to the ``Makefile`` not yet committed. All five checks passed (``SIGNOFF
 PARTIAL``, 5 passed, no other check run) in 9.6 minutes. The bench gave 256 cycles a
 region and a worst latency of 325 cycles. The two-lane figures below are those of run
-r12 on commit ``8c7d328``. The full sign-off of the derivative in run r15 ran the same
-checks again with the same figures and survivors, together with ``gatesim`` on its
+r12 on commit ``8c7d328``. The full sign-off runs of every level in run r17, at the RTL
+of ``6a8805a``, gave the same figures and survivors. The derivative's also ran ``gatesim`` on its
 synthesized and final netlists and the RTL proof, which leaves 49 of its 31,701 compare
 points (``dqscale_slot`` bits of the four quantizer lanes) to 20,000 random cycles.
 

@@ -212,3 +212,15 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router)
      - 8,170.7 / 8,205.7 (block), sign-off
      - :doc:`r16_reset_fix/record`
+   * - r17
+     - ``e8931ab`` to ``c07df84`` (clean clones)
+     - all three levels from synthesis again, every stage as in run r16; each level signed
+       off with ``--record`` (block grades SIGNOFF OPEN, only the deferred energy goal;
+       derivative SIGNOFF PASS, and PASS with ``--release``); release 1.3
+     - +37.9 / +12.2 (block), +22.4 (derivative), sign-off
+     - 0
+     - +10.0 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off ``drc``)
+     - 8,170.7 / 8,205.7 (block), 11,669.0 (derivative), sign-off
+     - :doc:`r17_rebuild/record`
