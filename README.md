@@ -18,8 +18,8 @@ every 256 cycles.
 
 ## Status
 
-Release 1.3 carries the register port's reset fix of `6a8805a` into
-every level. Its sign-off inputs are those of `c07df84`, and the commits after that
+Release 1.3 is commit `731ef32`. It carries the register port's reset fix of `6a8805a`
+into every level. Its sign-off inputs are those of `c07df84`, and the commits after that
 change documents and run records only. Run r17 (`runs/r17_rebuild/record.rst`) built all
 three levels from synthesis at `e8931ab` in clean clones with empty build folders, and
 each level was then signed off with `make signoff ... SIGNOFF_FLAGS=--record` on its
