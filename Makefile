@@ -61,7 +61,7 @@ SIGNOFF_OUT := build/signoff/$(LEVEL)-$(GRADE)
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-.PHONY: synth floorplan place cts global_route route eco eco2 eco3 eco4 eco5 final flow-check early global-place flow-check-global path-readout path-readout-final drop-estimate unit-map model-test cases cases-check reset-x reset-x-bad bench-extra bench-extra-bad signoff-quick ci signoff FORCE
+.PHONY: synth floorplan place cts global_route route eco eco2 eco3 eco4 eco5 final flow-check early global-place flow-check-global path-readout path-readout-final drop-estimate unit-map model-test cases cases-check reset-x reset-x-bad signoff-quick ci signoff FORCE
 
 # Content stamps: a stage runs again when the content of its inputs changes,
 # not when a file is only touched. The stamp keeps its date while the sums match.
@@ -230,16 +230,6 @@ reset-x-bad:
 	if [ $$status -eq 1 ]; then echo "reset-x-bad: the broken copy fails, as it must"; \
 	else echo "reset-x-bad: the broken copy was not caught (exit $$status)"; false; fi
 
-# The bench's runs beyond sign-off's twelve ([[extra_bench]]), at every lane count and clk
-# period of the levels, and their failure on a copy with the register port's reset fault
-bench-extra:
-	$(PYTHON) scripts/bench_extra
-
-bench-extra-bad:
-	@$(PYTHON) scripts/bench_extra --break; status=$$?; \
-	if [ $$status -eq 1 ]; then echo "bench-extra-bad: the broken copy fails, as it must"; \
-	else echo "bench-extra-bad: the broken copy was not caught (exit $$status)"; false; fi
-
 signoff-quick:
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) --only lock,design,bench --out $(SIGNOFF_OUT)_quick
 
@@ -250,7 +240,7 @@ ci:
 # Full sign-off from a clean checkout: every stage to GDS, the views, sign-off itself
 # and the project's own checks of what sign-off does not measure.
 # SIGNOFF_FLAGS=--record writes runs/signoff.csv, and --release applies the release bars.
-signoff: handoff handoff-check handoff-bad flow-check scan-flush scan-flush-bad reset-x reset-x-bad measure measure-bad bench-extra bench-extra-bad
+signoff: handoff handoff-check handoff-bad flow-check scan-flush scan-flush-bad reset-x reset-x-bad measure measure-bad
 	$(PYTHON) scripts/slvt_share.py $(BUILD)/final.def | tee $(REPORTS)/slvt_share_final.txt
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_VARS) -j 8 $(SIGNOFF_FLAGS)
 

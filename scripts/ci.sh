@@ -35,14 +35,6 @@ derivative_lane() {
 derivative_lane &
 derivative_job=$!
 
-# The bench's runs beyond sign-off's twelve, and their failure on the broken copy
-extra_lane() {
-    step bench_extra make bench-extra
-    step bench_extra_bad make bench-extra-bad
-}
-extra_lane &
-extra_job=$!
-
 # The block: model, cases, reset checks, and both grades to global placement
 step model_selftest python3 model/test_tq_model.py
 step cases_current python3 model/gen_cases.py --check
@@ -56,7 +48,7 @@ step flow_global_place_1100 make global-place GRADE=1100
 step signoff_early_1100 signoff run signoff/staurolite_tq.toml -D grade=1100 -D clk_period_ps=909 \
     -D design=design_1100.json --early build/1100/flow/global_place.odb --out build/ci/signoff_early_1100 -j 4
 
-wait "$function_job" "$derivative_job" "$extra_job"
+wait "$function_job" "$derivative_job"
 
 # Verdicts in the order the steps were written
 passed=0
@@ -64,7 +56,7 @@ failed=0
 failures=""
 for name in signoff_function signoff_quick_tq4 flow_global_place_tq4 floorplan_targets_tq4 signoff_early_tq4 \
         model_selftest cases_current reset_x reset_x_bad flow_global_place floorplan_targets signoff_early \
-        flow_global_place_1100 signoff_early_1100 bench_extra bench_extra_bad; do
+        flow_global_place_1100 signoff_early_1100; do
     echo "== $name"
     verdict=$(cat "$logs/$name.status" 2>/dev/null || echo missing)
     if [ "$verdict" = pass ]; then

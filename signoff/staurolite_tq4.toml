@@ -97,15 +97,6 @@ from = ["u_reg_if.read_data*"]
 reason = "read data held from before the acknowledge level rises, taken in reg_clk only once the synchronized acknowledge is seen"
 
 # Scan is added by the flow after synthesis
-# The bench's thirteenth run. sign-off's design check allows twelve runs in design.json,
-# so this one runs as a second bench of the same top and files, in bench, coverage and
-# mutants.
-[[extra_bench]]
-top = "tb_staurolite_tq"
-files = ["tb/tb_staurolite_tq.sv"]
-plusargs = ["+test=reset_reg_fields"]
-timescale = "1ns/1ps"
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

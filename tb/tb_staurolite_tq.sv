@@ -1328,13 +1328,15 @@ module tb_staurolite_tq;
     end
     finish_run();
     report_region_cycles(1'b0);
+    reset_reg_field_rounds();
   endtask
 
-  // reg_rst_n falls so that the reg_clk domain enters reset at the first edge that shows a
-  // request (a read of ID). From that edge the master drops reg_req and drives other fields:
-  // a table read in even rounds, a write of 0 to CONTROL in odd rounds. The port must not take
-  // the request, so neither may be made: ERROR.TABLE_BUSY stays 0 and CONTROL.ENABLE stays 1.
-  task automatic run_reset_reg_fields();
+  // Second part of reset_reg. reg_rst_n falls so that the reg_clk domain enters reset at the
+  // first edge that shows a request (a read of ID). From that edge the master drops reg_req and
+  // drives other fields: a table read in even rounds, a write of 0 to CONTROL in odd rounds. The
+  // port must not take the request, so neither may be made: ERROR.TABLE_BUSY stays 0 and
+  // CONTROL.ENABLE stays 1.
+  task automatic reset_reg_field_rounds();
     logic [31:0] data;
     source_mode = SOURCE_FULL;
     sink_mode = SINK_RANDOM;
@@ -1562,7 +1564,6 @@ module tb_staurolite_tq;
       "registers": run_registers();
       "reset_clk": run_reset_clk();
       "reset_reg": run_reset_reg();
-      "reset_reg_fields": run_reset_reg_fields();
       "reset_stall": run_reset_stall();
       "reset_ack": run_reset_ack();
       default: fail($sformatf("unknown test %s", test_name));
