@@ -342,11 +342,13 @@ from the first sign-off of the derivative (run r14), and R34 from the clock tree
      - The request level clears at the edge at which the domain enters reset, so a
        request first seen at that edge is not taken (``rtl/reg_if.sv``, commit
        ``6a8805a``). The interface lets the master change the fields from that edge.
-     - ``test=reset_reg_fields`` at two and four lanes, which fails on the RTL before the
-       fix (``make bench-extra``, ``make bench-extra-bad``); run r17 built all three
-       levels with the fix from synthesis and signed each off with ``--record``: both
-       block grades SIGNOFF OPEN only on the deferred energy goal, the derivative SIGNOFF
-       PASS, and PASS again with ``--release``
+     - the second part of ``test=reset_reg``, which fails all eight rounds on a copy of the
+       RTL before the fix, at two lanes (``clk`` at 1.0 and 0.909 ns) and four
+       (``runs/r18_reset_reg/reset_reg_probe.txt``); run r17 built all three levels with
+       the fix from synthesis, and run r18 signed each off on those databases with the run
+       in sign-off's ``bench`` and ``gatesim``: both block grades SIGNOFF OPEN only on the
+       deferred energy goal, the derivative SIGNOFF PASS, and PASS again with
+       ``--release``
    * - R36
      - The hand-off promises the chip grid a share of the 3% drop limit, but sign-off
        bars only the locked 3%, so a rebuild with more drop would still pass and leave

@@ -201,15 +201,11 @@ Runs
      - workload
      - every cycle
      - random
-     - four ``reg_rst_n`` pulses alone, each with a read in progress, one of them shorter
-       than a ``reg_clk`` cycle
-   * - ``+test=reset_reg_fields``
-     - workload
-     - every cycle
-     - random
-     - eight ``reg_rst_n`` falls, at eight points of a ``reg_clk`` cycle, that put the
-       domain in reset at the first edge of a read of ``ID``; from that edge the master
-       drops ``reg_req`` and drives a table read or a write of 0 to ``CONTROL``
+     - two parts. First, four ``reg_rst_n`` pulses alone, each with a read in progress, one
+       of them shorter than a ``reg_clk`` cycle. Then eight ``reg_rst_n`` falls, at eight
+       points of a ``reg_clk`` cycle, that put the domain in reset at the first edge of a
+       read of ``ID``; from that edge the master drops ``reg_req`` and drives a table read
+       or a write of 0 to ``CONTROL``
    * - ``+test=reset_stall``
      - workload
      - every cycle
@@ -266,15 +262,11 @@ it, fails. The rate tables are not reloaded, so they must survive the reset.
 ``reg_clk`` reset ends. It must return 1, and the streams must stay bit-exact and keep
 the region period throughout.
 
-``reset_reg_fields`` is the thirteenth run. Sign-off's design check allows twelve runs in
-``design.json``, so it is listed under ``[[extra_bench]]`` in each configuration, which
-sign-off runs in coverage and mutants only (not at a release), and ``make bench-extra``
-runs it at two lanes with ``clk`` at 1.0 and 0.909 ns and at four lanes (``make
-bench-extra-bad`` fails on a copy with the old reset). It presents a request at the edge
-at which the ``reg_clk`` domain
-enters reset, and changes the fields 0.3 ns later, as a master may from that edge
-(:doc:`interface`, "Resets"). The port must not take the request, so after the reset
-``ERROR.TABLE_BUSY`` must read 0 and ``CONTROL.ENABLE`` 1, in all eight rounds.
+Its second part (task ``reset_reg_field_rounds``) presents a request at the edge at
+which the ``reg_clk`` domain enters reset, and changes the fields 0.3 ns later, as a
+master may from that edge (:doc:`interface`, "Resets"). The port must not take the
+request, so after the reset ``ERROR.TABLE_BUSY`` must read 0 and ``CONTROL.ENABLE`` 1,
+in all eight rounds.
 
 ``reset_ack`` starts a write of 1 to ``CONTROL`` and drops ``rst_n`` 0.4 to 21.3 ns
 later for 3.3 to 8.1 cycles, in thirteen rounds. An ack that arrives before the reset
@@ -418,7 +410,7 @@ Design review coverage
    * - R13
      - ``region_cycles`` of ``workload``
    * - R35
-     - ``reset_reg_fields``
+     - ``reset_reg``, second part
 
 R7, R8 and R10 concern scan, size and placement and are not bench matters.
 

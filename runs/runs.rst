@@ -224,3 +224,15 @@ SS and FF for hold, in ps. Area is standard-cell area after the stage, without m
      - 0 (router and sign-off ``drc``)
      - 8,170.7 / 8,205.7 (block), 11,669.0 (derivative), sign-off
      - :doc:`r17_rebuild/record`
+   * - r18
+     - ``de2432f`` (clean clones, run r17's databases)
+     - sign-off only, with the register-port field rounds inside ``reset_reg``: block
+       grades SIGNOFF OPEN, only the deferred energy goal; derivative SIGNOFF PASS, and
+       PASS with ``--release``
+     - +37.9 / +12.2 (block), +22.4 (derivative), sign-off
+     - 0
+     - +10.0 (FF, sign-off)
+     - 0
+     - 0 (router and sign-off ``drc``)
+     - 8,170.7 / 8,205.7 (block), 11,669.0 (derivative), sign-off
+     - :doc:`r18_reset_reg/record`

@@ -18,28 +18,25 @@ every 256 cycles.
 
 ## Status
 
-Release 1.3 is commit `731ef32`. It carries the register port's reset fix of `6a8805a`
-into every level. Its sign-off inputs are those of `c07df84`, and the commits after that
-change documents and run records only. Run r17 (`runs/r17_rebuild/record.rst`) built all
-three levels from synthesis at `e8931ab` in clean clones with empty build folders, and
-each level was then signed off with `make signoff ... SIGNOFF_FLAGS=--record` on its
-committed views.
+Run r18 (`runs/r18_reset_reg/record.rst`) signed every level off at `de2432f` with
+`make signoff`, on the final databases of run r17 (built at `e8931ab`, RTL of
+`6a8805a`). The bench has twelve runs. `reset_reg` holds the register-port field rounds
+(review row R35) as its second part, so sign-off's `bench` runs them on the RTL and its
+`gatesim` on the synthesized and final netlists, at every level.
 
-| Level | Sign-off (run r17) | Commit of the run |
+| Level | Sign-off (run r18) | Commit of the run |
 |---|---|---|
-| Block, grade 1000 | **SIGNOFF OPEN**, 28 passed, open only on the deferred goal `logic_energy_per_cycle_pj` (59.1 pJ, at most 53.2) | `5ad537e` |
-| Block, grade 1100 | **SIGNOFF OPEN**, 28 passed, open only on the same goal (59.0 pJ) | `5ad537e` |
-| Derivative `staurolite_tq4` | **SIGNOFF PASS**, 29 passed; `signoff run --release` on `c07df84`: **SIGNOFF PASS**, 30 passed | `df8797d` |
+| Block, grade 1000 | **SIGNOFF OPEN**, 29 passed, open only on the deferred goal `logic_energy_per_cycle_pj` (59.1 pJ, at most 53.2) | `de2432f` |
+| Block, grade 1100 | **SIGNOFF OPEN**, 29 passed, open only on the same goal (59.0 pJ) | `de2432f` |
+| Derivative `staurolite_tq4` | **SIGNOFF PASS**, 30 passed; `signoff run --release`: **SIGNOFF PASS**, 30 passed | `de2432f` |
 
 The block is therefore **not signed off**: the energy goal is deferred to a
-power-recovery step and stands in `signoff/pending`. Its views are built and checked
-like the derivative's and go to integration as they are. The second row of
-`signoff/pending` has a `tool:` reason. Sign-off's design check allows twelve bench runs
-in `design.json` ("bench/runs: 13 runs (at most 12)", seen again with signoff 1.6d), and
-the bench has thirteen, so `test=reset_reg_fields` runs as an `[[extra_bench]]`, which
-sign-off takes into coverage and mutants but not into a release. The project's own
-`make bench-extra` stands in for it at two lanes (`clk` at 1.0 and 0.909 ns) and at four
-lanes, and `make bench-extra-bad` fails on the register port without the fix.
+power-recovery step and is the one row of `signoff/pending`. Its views are built and
+checked like the derivative's and go to integration as they are.
+
+Release 1.3 is commit `731ef32`, with the sign-off inputs of `c07df84` (run r17). Since
+then `de2432f` has changed the bench, the sign-off configurations, `signoff/pending`,
+the Makefile and CI; the layouts and views are release 1.3's.
 
 Each level's configuration bars sign-off's `ir_drop_pct` by a goal, at most 2.08% on
 either rail for the block and 1.79% for the derivative, so the chip grid keeps at least
@@ -54,7 +51,7 @@ databases and GDS, the RTL proof, the hand-off views of both grades and of the
 derivative with their checks (shift-mode models included), and the integration notes
 for all three.
 
-Open: the energy goal above and the thirteenth bench run. None of the following is a
+Open: the energy goal above. None of the following is a
 sign-off item. The block's cell count is 14% over the plan's estimate of 48,000 (the
 limit is 96,000). The RTL proof leaves compare points of the quantizer's `dqscale_slot`
 to random simulation (27 of 25,218 at grade 1000, 26 of 25,219 at grade 1100 and 49 of
@@ -73,8 +70,9 @@ added), 1.1 (`8c7d328`, run r12) and 1.0 (`b72a8a5`, run r09). Their RTL is that
 ## Targets and results
 
 Every figure below comes from run r17: the final databases built at `e8931ab` (RTL of
-`6a8805a`, flow of `a0f3b3e`) and the sign-off runs named above (`runs/signoff.csv`,
-`runs/r17_rebuild/signoff_run_*.txt`). The own measurements come from `make measure`
+`6a8805a`, flow of `a0f3b3e`) and their sign-off runs with `--record` (`runs/signoff.csv`,
+`runs/r17_rebuild/signoff_run_*.txt`). Run r18's sign-off of the same databases at
+`de2432f` gave the same figures (`runs/r18_reset_reg/signoff_run_*.txt`). The own measurements come from `make measure`
 and the derivative's named paths from `make path-readout-final`, both on the same final
 databases. The block's outline is a 157.68 um box with a 63.18 um notch (L core 19,528
 um2). The block's databases are the same as run r16's (same layout pictures and views,
@@ -93,7 +91,7 @@ same RTL and bench for both grades, and sign-off runs them again for each.
 | Electrical | slew, capacitance, port buffers | pass | sign-off `electrical` |
 | Throughput | <= 512 cycles a region at 2 lanes (256 at 4) | 512 (1.95 million regions a second) | bench `test=workload` |
 | Latency, last residual to first level | <= 720 cycles at 2 lanes (360 at 4) | 670 (670 ns) | bench `test=latency` |
-| Bit-exact to the reference model | every beat | 12 of 12 bench runs on the RTL (and 12 of 12 at 4 lanes), and on the synthesized and final netlists; `test=reset_reg_fields` by `make bench-extra` | sign-off `bench`, `gatesim` |
+| Bit-exact to the reference model | every beat | 12 of 12 bench runs on the RTL (and 12 of 12 at 4 lanes), and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
 | Netlists | equal to the RTL | final equal to synthesized (`equiv`); synthesized equal to the RTL (`rtl`, 7 of 7 items; 27 of 25,218 compare points by 20,000 random cycles, not proof) | sign-off `equiv`, `rtl` |
 | Cells | about 48,000 (limit 96,000) | 54,763 synthesized, 14% over the estimate; 53,996 placed | sign-off `size`, `placement` |
 | Hold buffers |  | 1,109 in the final database (62 at SRAM inputs, 51 on scan links, 462 reg-reg, 534 at ports) | `make measure` |
@@ -119,7 +117,7 @@ same RTL and bench for both grades, and sign-off runs them again for each.
 | Electrical | slew, capacitance, port buffers | pass | sign-off `electrical` |
 | Throughput | <= 512 cycles a region at 2 lanes (256 at 4) | 512 (2.15 million regions a second) | bench `test=workload` |
 | Latency, last residual to first level | <= 720 cycles at 2 lanes (360 at 4) | 670 (609 ns) | bench `test=latency` |
-| Bit-exact to the reference model | every beat | 12 of 12 bench runs on the RTL (and 12 of 12 at 4 lanes), and on the synthesized and final netlists; `test=reset_reg_fields` by `make bench-extra` | sign-off `bench`, `gatesim` |
+| Bit-exact to the reference model | every beat | 12 of 12 bench runs on the RTL (and 12 of 12 at 4 lanes), and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
 | Netlists | equal to the RTL | final equal to synthesized (`equiv`); synthesized equal to the RTL (`rtl`, 7 of 7 items; 26 of 25,219 compare points by 20,000 random cycles, not proof) | sign-off `equiv`, `rtl` |
 | Cells | about 48,000 (limit 96,000) | 54,763 synthesized, 14% over the estimate; 54,407 placed | sign-off `size`, `placement` |
 | Hold buffers |  | 1,041 in the final database (198 at SRAM inputs, 61 on scan links, 279 reg-reg, 503 at ports) | `make measure` |
@@ -151,7 +149,7 @@ the failing paths to SLVT with no wire change.
 | Electrical | slew, capacitance, port buffers | pass | sign-off `electrical` |
 | Throughput | 256 cycles a region at 4 lanes | 256 (3.91 million regions a second) | bench, sign-off `goals` |
 | Latency, last residual to first level | <= 360 cycles at 4 lanes | 325 (325 ns) | bench, sign-off `goals` |
-| Bit-exact to the reference model | every beat | 12 of 12 bench runs at four lanes on the RTL, and on the synthesized and final netlists; `test=reset_reg_fields` by `make bench-extra` | sign-off `bench`, `gatesim` |
+| Bit-exact to the reference model | every beat | 12 of 12 bench runs at four lanes on the RTL, and on the synthesized and final netlists | sign-off `bench`, `gatesim` |
 | Netlists | equal to the RTL | final equal to synthesized (`equiv`); synthesized equal to the RTL (`rtl`, 7 of 7 items; 49 of 31,701 compare points by 20,000 random cycles, not proof) | sign-off `equiv`, `rtl` |
 | Cells | planned 96,000 | 81,461 synthesized; 80,141 placed | sign-off `size`, `placement` |
 | Hold buffers |  | 1,246 in the final database (91 at SRAM inputs, 67 on scan links, 354 reg-reg, 734 at ports) | `make measure` |
@@ -200,7 +198,7 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` of grade 1000, global placement with `signoff --early` of grade 1100, and beside them the derivative's `signoff --only lock,design,bench`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` and `make bench-extra bench-extra-bad` (`.ci/run` on a clean clone of `6fa8aa1` with an empty HOME: 16 passed, 0 failed, 9 min 42 s) |
+| `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` of grade 1000, global placement with `signoff --early` of grade 1100, and beside them the derivative's `signoff --only lock,design,bench`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` (`.ci/run` on a clean clone of `6fa8aa1` with an empty HOME: 16 passed, 0 failed, 9 min 42 s) |
 | `make path-readout drop-estimate unit-map` | at global route: the derivative's named paths with slack and skew, the static-drop estimate at `DROP_POWER_MW` (default 87.0), and the placement picture by unit and lane |
 | `make path-readout-final` | the same named paths, with the paths into and out of each SRAM, on the final database with its SPEF |
 | `make place` | synthesis, floorplan and placement into `build/GRADE/flow` |
@@ -209,7 +207,6 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 | `make handoff-check handoff-bad` | the LEF read back against the final database, the models of each mode against flat timing at SS and FF, and each check rejecting a bad copy of its view |
 | `make scan-flush scan-flush-bad` | the chain flush on the final netlist, and its failure on a copy with one chain cut |
 | `make measure measure-bad` | clock insertion and skew by mode, corner and clock, hold buffers by path class, L utilization and SLVT share of `final.odb`, `final.spef` and `final.def` in `FLOW_BUILD` (each overridable as `MEASURE_ODB`, `MEASURE_SPEF`, `MEASURE_DEF`) into `reports/measure`, and each of these scripts failing on a bad input made from those files |
-| `make bench-extra bench-extra-bad` | the bench's runs beyond sign-off's twelve (`[[extra_bench]]`, today `reset_reg_fields`) at two lanes with `clk` at 1.0 and 0.909 ns and at four lanes, and their failure on a copy with the old register-port reset |
 | `make eco5 LEVEL=staurolite_tq4` | the derivative's threshold-voltage ECO on round 4's routed database, read by its final stage |
 | `make reset-x reset-x-bad` | the four-state reset check in Icarus, and its failure on a copy without one reset |
 | `make signoff` | everything to GDS and the views, the project's own checks and `signoff run` of the grade's variant (`SIGNOFF_FLAGS=--record` writes its rows of `runs/signoff.csv`; `--release` applies the release bars, in a run of its own) |
@@ -237,7 +234,7 @@ release bars are that command with `--release`.
 | `constraints/` | `func.sdc` (clk period from the grade) and `shift.sdc` |
 | `flow/` | yosys and OpenROAD stage scripts, ECO rounds included; `flow/grades/` holds each grade's period and step settings, `flow/staurolite_tq4/` the derivative's outline, SRAM places, lane guidance and placement |
 | `scripts/` | the project's own checks (SLVT share, L utilization, floorplan targets, scan flush, reset check, clock report) and measurements (clock insertion by mode, hold buffers by path class, the derivative's named paths and static-drop estimate at global route, placement by unit), and the worst-path excerpts of the run records (`path_excerpt.py`) |
-| `signoff/` | sign-off configurations of the block (the grade as a variant) and of the derivative, their locked limits, and `signoff/pending` (the deferred energy goal and the thirteenth bench run) |
+| `signoff/` | sign-off configurations of the block (the grade as a variant) and of the derivative, their locked limits, and `signoff/pending` (the deferred energy goal) |
 | `views/` | hand-off views of each grade, `views/1000/` and `views/1100/`, and of the derivative, `views/staurolite_tq4/1000/` |
 | `design.json`, `design_1100.json` | the design descriptions of the two grades (`target_ns` 1.0 and 0.909) |
 | `runs/` | run table, run records with report excerpts and layout pictures, `signoff.csv` |
