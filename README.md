@@ -198,7 +198,7 @@ Python module, Python 3 and GNU make, and the ASAP7 platform of OpenROAD-flow-sc
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` of grade 1000, global placement with `signoff --early` of grade 1100, and beside them the derivative's `signoff --only lock,design,bench`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` (`.ci/run` on a clean clone of `6fa8aa1` with an empty HOME: 16 passed, 0 failed, 9 min 42 s) |
+| `make ci` | the landing checks (the test command): model self-test, cases current, four-state reset check and its failure case, `signoff --only lock,design,bench,coverage,mutants`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` of grade 1000, global placement with `signoff --early` of grade 1100, and beside them the derivative's `signoff --only lock,design,bench`, synthesis, floorplan, global placement, floorplan targets and `signoff --early` (`.ci/run` on a clean clone of `e573c64` with an empty HOME: 14 passed, 0 failed, 9 min 16 s) |
 | `make path-readout drop-estimate unit-map` | at global route: the derivative's named paths with slack and skew, the static-drop estimate at `DROP_POWER_MW` (default 87.0), and the placement picture by unit and lane |
 | `make path-readout-final` | the same named paths, with the paths into and out of each SRAM, on the final database with its SPEF |
 | `make place` | synthesis, floorplan and placement into `build/GRADE/flow` |
