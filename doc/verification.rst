@@ -258,11 +258,11 @@ source offers a header and ``lvl_ready`` is high from the edge at which the doma
 enters reset, so a port that takes anything during reset, or in the first cycle after
 it, fails. The rate tables are not reloaded, so they must survive the reset.
 
-``reset_reg`` presents a read of ``CONTROL`` in the first ``reg_clk`` cycle after each
-``reg_clk`` reset ends. It must return 1, and the streams must stay bit-exact and keep
-the region period throughout.
+``reset_reg`` has two parts. The first presents a read of ``CONTROL`` in the first
+``reg_clk`` cycle after each ``reg_clk`` reset ends. It must return 1, and the streams
+must stay bit-exact and keep the region period throughout.
 
-Its second part (task ``reset_reg_field_rounds``) presents a request at the edge at
+The second part (task ``reset_reg_field_rounds``) presents a request at the edge at
 which the ``reg_clk`` domain enters reset, and changes the fields 0.3 ns later, as a
 master may from that edge (:doc:`interface`, "Resets"). The port must not take the
 request, so after the reset ``ERROR.TABLE_BUSY`` must read 0 and ``CONTROL.ENABLE`` 1,
