@@ -36,7 +36,8 @@ checked like the derivative's and go to integration as they are.
 
 Release 1.3 is commit `731ef32`, with the sign-off inputs of `c07df84` (run r17). Since
 then `de2432f` has changed the bench, the sign-off configurations, `signoff/pending`,
-the Makefile and CI; the layouts and views are release 1.3's.
+the Makefile and the CI script, and removed `scripts/bench_extra`; the layouts and
+views are release 1.3's.
 
 Each level's configuration bars sign-off's `ir_drop_pct` by a goal, at most 2.08% on
 either rail for the block and 1.79% for the derivative, so the chip grid keeps at least
